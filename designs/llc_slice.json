@@ -1,0 +1,25 @@
+{
+  "top": "llc_slice",
+  "files": ["rtl/common/llc_pkg.sv", "rtl/common/llc_*.sv", "rtl/bank/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "llc_slice_tb",
+    "files": ["tb/llc_slice_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/llc_ref.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64", "llc_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/llc_slice/config.mk", "sdc": ["constraints/llc_slice_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,234 @@
+LLC slice: implementation plan
+==============================
+
+The slice holds eight banks of a 16 MB last-level cache, each of 64 sets
+with 8 ways of 64-byte lines. Lines carry a secure bit, so a lookup hits
+only a line of its own domain. A configuration packet sets each domain's
+way guide, and a set whose lines no longer fit the guide is cleaned on its
+first touch. We build it in ASAP7 at 850 MHz as one top level,
+``llc_slice``, over eight copies of one hardened partition, ``llc_bank``.
+The repartitioning follows the secure-aware partitioning guide architecture
+(section 3, "Operations") with its line exchange dropped: a line left in a
+way that changed domain is invalidated, and written back if dirty.
+
+The behaviour at the ports is specified in the interface note. This note
+gives the structure, the floorplan, the clocks and the budgets behind it.
+
+Names
+-----
+
+===================  ==================================================
+item                 name
+===================  ==================================================
+top level            ``llc_slice``
+partition            ``llc_bank``, instances ``u_bank_0`` to ``u_bank_7``
+revisions            A0 (base) and B0 (the age-rule ECO)
+clocks               ``clk`` 1.176 ns, ``scan_clk`` 10 ns
+modes                ``func`` (clk, test_mode 0, scan_en 0) and
+                     ``shift`` (scan_clk, test_mode 1, scan_en 1)
+sizing parameter     ``ECC_LANES``, SEC-DED decode lanes per bank
+port prefixes        ``req_``, ``rsp_``, ``mem_``, ``cfg_`` (bank only),
+                     ``scan_`` and ``test_mode``
+===================  ==================================================
+
+Bank pipeline
+-------------
+
+========  ==============================================================
+stage     work
+========  ==============================================================
+L0        issue (fill, then replay, then tag-write drain, then request),
+          response and memory-side entries reserved, tag, counter and
+          set-state read address
+L1        tag macro output registered with bypass from the L2 and L3
+          writes, set row read from the 1,600 set-state flops
+L2        tag and domain compare, 8-way hit, victim select against the
+          guide, age update, update-flag check, write decode and bypass
+          into the set-state flops, data, tag and counter macro address
+          and write
+L3        data and check macro outputs registered, response notice
+L4        SEC-DED decode and correction in ``ECC_LANES`` lanes of 64 bits
+L5        response and memory-side queue entry, output registers
+========  ==============================================================
+
+The set-state loop closes in L2. A lookup of the same set in the next
+cycle sees the new ages and flag through the bypass, so the loop has no
+stage to give. The tag check runs beside the compare and only gates the
+L2 write enables and the bypass valid at the end of the loop.
+
+The tag macros have one port. Tag writes wait in a small write buffer,
+bypassed into L1 and L2, and drain in a cycle in which L0 issues no
+lookup. Read hits write no tag, so a stream of read hits issues every
+cycle. The data macros have one port too, so a partial WRITE hit and a
+full WRITE miss with a dirty victim take two passes, the second a replay
+that carries the merged or new line while the way stays pending.
+
+With fewer than 8 lanes L4 takes two beats, and L0 spaces requests that
+can read the data array at least two cycles apart.
+
+Hit latency
+-----------
+
+Counted in ``clk`` edges from the one that samples ``req_valid``:
+
+====  ===================================================
+edge  register
+====  ===================================================
+1     hub input register
+2     bank input entry, over the broadcast bus
+3     tag macro (L0 address)
+4     tag data (L1)
+5     data macros (L2 address), response notice
+6     data and check bits (L3), hub grant
+7     decoded line (L4), grant at the bank pin
+8     bank output register (L5)
+9     hub response register, driving ``rsp_``
+====  ===================================================
+
+That is 9 cycles with 8 lanes and 10 with 4, against the sheet's 12. No
+stage is left for the far banks' routes, so the broadcast bus and the
+response and memory-side pre-merges in the spine are unregistered and the
+hub's registers sit at mid-width.
+
+Memories
+--------
+
+=====================  ===================  ========  ==============
+use                    macro                per bank  size (um)
+=====================  ===================  ========  ==============
+data, 2 groups of 4    fakeram_256x128      8         16.72 x 84.0
+check bits             fakeram_256x64       2         16.72 x 42.0
+tags, 4 ways a row     fakeram7_64x256      2         33.25 x 46.8
+write counters         fakeregfile_64x64    1         8.36 x 28.0
+=====================  ===================  ========  ==============
+
+That is 104 macros in the slice and 15,987 um2 of macros per bank. Group g
+of the data array holds ways 4g to 4g+3 at row set x 4 + way mod 4, and
+each of its macros holds 128 bits of the line. Every signal pin lies on
+the macro's left edge on M4. The platform's views of fakeram7_64x256 and
+fakeregfile_64x64 are unusable, so we simulate all four macros with our
+own models behind the wrappers. Their Liberty views are typical only, so
+timing derates them by 10%.
+
+Sizes
+-----
+
+Cells are counted at the first synthesis of each level. The sheet's
+estimates are 27,000 cells per bank and 16,000 at the top. The top's
+structure alone (about 9,500 flops and the 10:1, 8:1 and 4:1 muxes of 512
+to 640 bits) comes to about 21,000 cells, so its planned size is corrected
+from its first synthesis. ``ECC_LANES`` is then set within 4 to 8 to come
+nearest the bank's estimate, and neither level is padded or cut.
+
+The bank's core follows from its areas at 52% utilization:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}
+            = \frac{4{,}700 + 15{,}987}{0.52} \approx 39{,}800\ \mu m^2
+
+which gives about 260 x 153 um. The standard-cell area is the estimate of
+the plan and is replaced by the synthesized figure, which moves the height
+and keeps the width that the slice's columns need.
+
+Floorplan
+---------
+
+The slice is a 2.5:1 rectangle of about 1,080 x 432 um. The banks stand in
+two rows of four, and the top's logic lies in a horizontal spine of about
+100 um at mid-height:
+
+.. math::
+
+   H = 2 \times 153 + 100 + 2 \times 13 = 432\ \mu m, \qquad
+   W = 2.5\,H = 1{,}080\ \mu m = 4 \times 260 + 3 \times 10 + 2 \times 5
+
+- North banks are R0 with their request and response pins on their south
+  edge. South banks are MX with them on their north edge, so every bank
+  faces the spine. East columns are mirrored (MY and R180) to bring their
+  pins toward the centre.
+- Channels between columns are 10 um, within the sheet's 12 um, and hold
+  only clock, power and buffers.
+- The keep-out (25 x 25 um, blocked M1 to M7) sits in the spine at mid-
+  height, centred 324 um (30% of the width) from the west edge. The spine
+  leaves 37.5 um above and below it for the west column's buses.
+- The hub (request registers and buffers, the final response and memory
+  muxes, the output registers) sits at mid-width. Each column has an
+  unregistered 2:1 pre-merge of its two banks in the spine.
+- Request and response pins lie on the north edge above the hub on M7,
+  routed over the north banks, which use M1 to M6. Memory-side pins lie on
+  the south edge below the hub. Bank scan pins lie over each bank's far
+  edge, and the top's own chains use the west and east edges.
+- In the bank, the data and check macros stand in mirrored pairs along the
+  far edge, with their pins facing a shared channel that holds the decode
+  lanes. The tag and counter macros sit mid-bank beside the set-state
+  flops, and the pipeline and queues lie along the spine edge.
+
+Clocks
+------
+
+``clk`` and ``scan_clk`` meet in a clock mux behind a wrapper at the top,
+which selects ``scan_clk`` while ``test_mode`` is 1. The bank sees one
+clock port, so its shift-mode constraints name ``scan_clk`` on its ``clk``
+port. The top's tree runs from the mux through the spine to each bank's
+clock pin near its centre, balanced against the bank's insertion delay
+from its abstract. SRAM clock pins hang on the register tree in both
+levels. Clock gates sit behind a wrapper, with their test enable on
+``scan_en``.
+
+``rst_n`` is asynchronous at the slice port, synchronized on the muxed
+clock and sent to the banks through a short register pipeline as a
+synchronous reset. ASAP7 scan flops have no asynchronous reset, so every
+register uses a synchronous one.
+
+Timing budgets
+--------------
+
+Sign-off is at SS (0.63 V, 100 C) for setup and hold and at FF for hold,
+with 5% on-chip variation, 35 ps of setup and 8 ps of hold uncertainty.
+
+==================  =========  =========  ======  ===================
+interface           input      output     load    driver
+==================  =========  =========  ======  ===================
+``req_``, ``rsp_``  470 ps     530 ps     4 fF    BUFx4_ASAP7_75t_R
+``mem_``            640 ps     640 ps     8 fF    BUFx4_ASAP7_75t_R
+other slice ports   40%        45%        4 fF    BUFx4_ASAP7_75t_R
+bank ports          65%        65%        4 fF    BUFx4_ASAP7_75t_R
+==================  =========  =========  ======  ===================
+
+At the slice ports these leave 671 ps for a request input to reach the
+hub's input register and 611 ps from the response register to its pin,
+after uncertainty. ``mem_ready`` arrives at 640 ps, which leaves about
+500 ps, enough for a register at the hub 170 um from the south edge but
+not for a bank's queue, so it is registered at the hub and a 4-entry
+output FIFO absorbs the lines already granted.
+
+Bank pins are registered on both sides. With 65% of the period outside
+the bank, a far bank's bus has about 760 ps from the hub's register,
+across the spine and a pre-merge, to the bank's pin, and the bank keeps
+376 ps for its pin-to-register and register-to-pin paths.
+
+Power and test
+--------------
+
+- The bank's grid has M1 and M2 rails, M5 and M6 straps and M6 pins, with
+  M5 straps over the macros' M4 pins. The top adds M7 straps over all,
+  none through the keep-out.
+- The sheet's 2.5% static IR drop is shared between the levels, since
+  their drops add: 1.5% in the bank and 1.0% at the top. IR analysis takes
+  1.5 mW per 256x128 macro and 1.0 mW per other macro.
+- Full scan is inserted by the project's own flop swap and
+  location-ordered stitch. About 9,000 flops per bank over 32 chains give
+  about 281 flops a chain, and about 9,500 top flops over 36 chains about
+  264, within the sheet's 300. No chain crosses a partition boundary.
+- Spare gates are placed near the bank's L2 logic for the ECO.
+
+Revisions
+---------
+
+Revision A0 lets a lookup that matches the other domain's tag age the set
+(when it has no domain-qualified hit). Revision B0 ages a set only on a
+domain-qualified hit or an install. Both signals exist apart in A0's L2,
+so B0 is a small change on the set-state loop, delivered as an ECO on the
+routed bank with macros, pins, clock tree and top-level logic frozen, at
+most 60 cells added and 200 moved.

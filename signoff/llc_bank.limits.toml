@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 54000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 1.5
+fakeram_256x64 = 1.0
+fakeram7_64x256 = 1.0
+fakeregfile_64x64 = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]

@@ -1,6 +1,6 @@
 {
   "top": "llc_slice",
-  "files": ["rtl/common/llc_pkg.sv", "rtl/common/llc_*.sv", "rtl/bank/*.sv", "rtl/top/*.sv"],
+  "files": ["rtl/common/llc_pkg.sv", "rtl/common/llc_[!p]*.sv", "rtl/bank/*.sv", "rtl/top/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},

@@ -300,8 +300,9 @@ not written back.
 Latency and throughput
 ----------------------
 
-A READ hit with no contention returns ``rsp_valid`` on the 9th ``clk`` edge
-after the edge that sampled ``req_valid``. The slice takes one request and
+Latency is counted in ``clk`` edges, the edge that samples ``req_valid``
+being edge 1. A READ hit with no contention drives ``rsp_valid`` from edge
+9, so its latency is 9 cycles (10 with fewer than 8 decode lanes). The slice takes one request and
 returns one line per cycle when its requests are spread over the banks, and
 a single bank returns a line per cycle on a stream of READ hits.
 

@@ -1,0 +1,427 @@
+// Request and fill entries of the bank, which hold each transaction until it completes.
+module llc_bank_entries (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // Request bus
+  input  logic                 req_valid,
+  input  logic [63:0]          req_header,
+  input  logic [511:0]         req_data,
+  input  logic [63:0]          req_byte_en,
+  output logic                 req_credit,
+  output logic                 req_fill_credit,
+  output logic                 idle,
+
+  // Issue candidates
+  output logic                 new_valid,      // oldest request not yet issued
+  output logic [1:0]           new_index,
+  output logic                 replay_valid,   // oldest request to issue again
+  output logic [1:0]           replay_index,
+  output logic                 fill_valid,
+  output logic                 fill_index,
+
+  // Request entries
+  output logic [3:0]           request_write,
+  output logic [3:0]           request_full,
+  output logic [3:0]           request_config,
+  output logic [3:0]           request_pass2,
+  output logic [3:0]           request_domain,
+  output logic [3:0]           request_sticky,
+  output logic [3:0]           request_corrected,
+  output logic [3:0]           request_uncorrectable,
+  output logic [3:0][24:0]     request_tag,
+  output logic [3:0][5:0]      request_set,
+  output logic [3:0][15:0]     request_id,
+  output logic [3:0][2:0]      request_way,
+  output logic [3:0][7:0]      request_poison,
+  output logic [3:0][511:0]    request_data,
+  output logic [3:0][63:0]     request_byte_en,
+
+  // Fill entries
+  output logic [1:0]           fill_domain,
+  output logic [1:0]           fill_reserved,
+  output logic [1:0]           fill_poison,
+  output logic [1:0]           fill_sticky,
+  output logic [1:0][24:0]     fill_tag,
+  output logic [1:0][5:0]      fill_set,
+  output logic [1:0][15:0]     fill_id,
+  output logic [1:0][2:0]      fill_way,
+  output logic [1:0][511:0]    fill_data,
+
+  // L0 issue
+  input  logic                 issue_request,
+  input  logic [1:0]           issue_request_index,
+  input  logic                 issue_fill,
+  input  logic                 issue_fill_index,
+
+  // L1 kill
+  input  logic                 kill_request,
+  input  logic [1:0]           kill_request_index,
+  input  logic                 kill_fill,
+  input  logic                 kill_fill_index,
+
+  // L2 outcome
+  input  logic                 outcome_request,
+  input  logic [1:0]           outcome_request_index,
+  input  logic                 outcome_fill,
+  input  logic                 outcome_fill_index,
+  input  logic                 outcome_replay,
+  input  logic                 outcome_double,
+  input  logic                 outcome_done,
+  input  logic                 outcome_merge_wait,
+  input  logic                 outcome_pass2_ready,
+  input  logic                 outcome_wait_fill,       // a flagged READ miss waits for its FILL
+  input  logic [2:0]           outcome_way,
+
+  // L5 merge of a partial write
+  input  logic                 merge,
+  input  logic [1:0]           merge_index,
+  input  logic [511:0]         merge_line,
+  input  logic [7:0]           merge_corrected,
+  input  logic [7:0]           merge_uncorrectable
+);
+
+  import llc_pkg::*;
+
+  // DECODE
+  logic [2:0] opcode;
+  logic       take_fill;
+  logic       take_request;
+  logic       drop;
+
+  assign opcode = req_header[HDR_OPCODE_LSB +: 3];
+  assign take_fill = req_valid & (opcode == OP_FILL);
+  assign take_request = req_valid & ((opcode == OP_READ) | (opcode == OP_WRITE) | (opcode == OP_CFG_READ));
+  assign drop = req_valid & ~take_fill & ~take_request;
+
+  // REQUEST STATE
+  logic [3:0]      valid;
+  logic [3:0]      busy;
+  logic [3:0]      replayed;
+  logic [3:0][3:0] older;                  // older[i][j]: entry i arrived before entry j
+  logic [3:0]      allocate;
+  logic [3:0]      free;
+  logic [3:0]      waiting;
+  logic [3:0]      fill_match;
+
+  assign idle = ~(|valid);
+
+  always_comb begin
+    allocate = 4'd0;
+    for (int entry = 3; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        allocate = 4'd1 << entry;
+      end
+    end
+    if (!take_request) begin
+      allocate = 4'd0;
+    end
+  end
+
+  assign free = (outcome_request & outcome_done & ~outcome_wait_fill) ? (4'd1 << outcome_request_index) : 4'd0;
+
+  // A READ whose lookup found a double tag error and then missed keeps its
+  // entry until its FILL arrives, so that the FILL's response carries the flag.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_match
+    assign fill_match[entry] = take_fill & waiting[entry]
+                             & (request_id[entry] == req_header[HDR_ID_MSB:HDR_ID_LSB])
+                             & (request_domain[entry] == req_header[HDR_DOMAIN]);
+  end
+
+  // MERGE
+  // Enabled bytes keep the write data, the rest take the corrected line. A
+  // word that stayed uncorrectable and is not fully overwritten is poisoned.
+  logic [3:0][511:0] merge_data_next;
+  logic [3:0][7:0]   merge_poison_next;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_merge
+    for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_byte
+      assign merge_data_next[entry][byte_index*8 +: 8] = request_byte_en[entry][byte_index]
+                                                      ? request_data[entry][byte_index*8 +: 8]
+                                                      : merge_line[byte_index*8 +: 8];
+    end
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      assign merge_poison_next[entry][word] = merge_uncorrectable[word] & ~(&request_byte_en[entry][word*8 +: 8]);
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_request
+    logic issue_here;
+    logic kill_here;
+    logic outcome_here;
+    logic merge_here;
+    logic data_clk;
+
+    assign issue_here = issue_request & (issue_request_index == 2'(entry));
+    assign kill_here = kill_request & (kill_request_index == 2'(entry));
+    assign outcome_here = outcome_request & (outcome_request_index == 2'(entry));
+    assign merge_here = merge & (merge_index == 2'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[entry] <= 1'b0;
+        busy[entry] <= 1'b0;
+        replayed[entry] <= 1'b0;
+        waiting[entry] <= 1'b0;
+        request_pass2[entry] <= 1'b0;
+        request_sticky[entry] <= 1'b0;
+        request_corrected[entry] <= 1'b0;
+        request_uncorrectable[entry] <= 1'b0;
+      end else if (fill_match[entry]) begin
+        valid[entry] <= 1'b0;
+        busy[entry] <= 1'b0;
+        waiting[entry] <= 1'b0;
+      end else if (allocate[entry]) begin
+        valid[entry] <= 1'b1;
+        busy[entry] <= 1'b0;
+        replayed[entry] <= 1'b0;
+        waiting[entry] <= 1'b0;
+        request_pass2[entry] <= 1'b0;
+        request_sticky[entry] <= 1'b0;
+        request_corrected[entry] <= 1'b0;
+        request_uncorrectable[entry] <= 1'b0;
+      end else begin
+        if (issue_here) begin
+          busy[entry] <= 1'b1;
+        end
+        if (kill_here) begin
+          busy[entry] <= 1'b0;
+          replayed[entry] <= 1'b1;
+        end
+        if (outcome_here) begin
+          if (outcome_replay) begin
+            busy[entry] <= 1'b0;
+            replayed[entry] <= 1'b1;
+            request_sticky[entry] <= request_sticky[entry] | outcome_double;
+          end else if (outcome_merge_wait) begin
+            request_pass2[entry] <= 1'b1;
+          end else if (outcome_pass2_ready) begin
+            busy[entry] <= 1'b0;
+            replayed[entry] <= 1'b1;
+            request_pass2[entry] <= 1'b1;
+          end else if (outcome_wait_fill) begin
+            waiting[entry] <= 1'b1;
+          end else if (outcome_done) begin
+            valid[entry] <= 1'b0;
+            busy[entry] <= 1'b0;
+          end
+        end
+        if (merge_here) begin
+          busy[entry] <= 1'b0;
+          replayed[entry] <= 1'b1;
+          request_corrected[entry] <= |merge_corrected;
+          request_uncorrectable[entry] <= |merge_poison_next[entry];
+        end
+      end
+    end
+
+    // Header fields
+    always_ff @(posedge clk) begin
+      if (allocate[entry]) begin
+        request_write[entry] <= opcode == OP_WRITE;
+        request_config[entry] <= opcode == OP_CFG_READ;
+        request_full[entry] <= &req_byte_en;
+        request_domain[entry] <= req_header[HDR_DOMAIN];
+        request_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
+        request_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
+        request_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
+        request_way[entry] <= req_header[HDR_WAY_MSB:HDR_WAY_LSB];
+        request_poison[entry] <= 8'd0;
+      end else begin
+        if (outcome_here & (outcome_merge_wait | outcome_pass2_ready)) begin
+          request_way[entry] <= outcome_way;
+        end
+        if (merge_here) begin
+          request_poison[entry] <= merge_poison_next[entry];
+        end
+      end
+    end
+
+    // Line and byte enables, loaded on arrival and on a merge
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (allocate[entry] | merge_here),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    logic [511:0] data;
+    logic [63:0]  byte_en;
+
+    always_ff @(posedge data_clk) begin
+      if (allocate[entry]) begin
+        data <= req_data;
+        byte_en <= req_byte_en;
+      end else begin
+        data <= merge_data_next[entry];
+      end
+    end
+
+    assign request_data[entry] = data;
+    assign request_byte_en[entry] = byte_en;
+  end
+
+  // ARRIVAL ORDER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= '0;
+    end else begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (allocate[entry]) begin
+          for (int other = 0; other < 4; other++) begin
+            older[entry][other] <= 1'b0;
+            older[other][entry] <= valid[other];
+          end
+        end
+      end
+    end
+  end
+
+  // CANDIDATES
+  logic [3:0] new_ready;
+  logic [3:0] replay_ready;
+  logic [3:0] new_pick;
+  logic [3:0] replay_pick;
+
+  assign new_ready = valid & ~busy & ~replayed;
+  assign replay_ready = valid & ~busy & replayed;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_pick
+    logic [3:0] new_ahead;
+    logic [3:0] replay_ahead;
+
+    for (genvar other = 0; other < 4; other++) begin : g_other
+      assign new_ahead[other] = new_ready[other] & older[other][entry];
+      assign replay_ahead[other] = replay_ready[other] & older[other][entry];
+    end
+
+    assign new_pick[entry] = new_ready[entry] & ~(|new_ahead);
+    assign replay_pick[entry] = replay_ready[entry] & ~(|replay_ahead);
+  end
+
+  assign new_valid = |new_ready;
+  assign replay_valid = |replay_ready;
+
+  always_comb begin
+    new_index = 2'd0;
+    replay_index = 2'd0;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (new_pick[entry]) begin
+        new_index = 2'(entry);
+      end
+      if (replay_pick[entry]) begin
+        replay_index = 2'(entry);
+      end
+    end
+  end
+
+  // FILL ENTRIES
+  logic [1:0] fill_entry_valid;
+  logic [1:0] fill_busy;
+  logic       fill_first;                  // entry 1 arrived before entry 0
+  logic [1:0] fill_allocate;
+  logic [1:0] fill_ready;
+
+  assign fill_allocate = take_fill ? (~fill_entry_valid[0] ? 2'b01 : (~fill_entry_valid[1] ? 2'b10 : 2'b00)) : 2'b00;
+  assign fill_ready = fill_entry_valid & ~fill_busy;
+  assign fill_valid = |fill_ready;
+  assign fill_index = fill_ready[1] & (~fill_ready[0] | fill_first);
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_fill
+    logic issue_here;
+    logic kill_here;
+    logic outcome_here;
+    logic data_clk;
+
+    assign issue_here = issue_fill & (issue_fill_index == 1'(entry));
+    assign kill_here = kill_fill & (kill_fill_index == 1'(entry));
+    assign outcome_here = outcome_fill & (outcome_fill_index == 1'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_entry_valid[entry] <= 1'b0;
+        fill_busy[entry] <= 1'b0;
+        fill_sticky[entry] <= 1'b0;
+      end else if (fill_allocate[entry]) begin
+        fill_entry_valid[entry] <= 1'b1;
+        fill_busy[entry] <= 1'b0;
+        fill_sticky[entry] <= |fill_match;
+      end else begin
+        if (issue_here) begin
+          fill_busy[entry] <= 1'b1;
+        end
+        if (kill_here) begin
+          fill_busy[entry] <= 1'b0;
+        end
+        if (outcome_here) begin
+          if (outcome_replay) begin
+            fill_busy[entry] <= 1'b0;
+            fill_sticky[entry] <= fill_sticky[entry] | outcome_double;
+          end else begin
+            fill_entry_valid[entry] <= 1'b0;
+            fill_busy[entry] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_allocate[entry]) begin
+        fill_domain[entry] <= req_header[HDR_DOMAIN];
+        fill_reserved[entry] <= req_header[HDR_RESERVED];
+        fill_poison[entry] <= req_header[HDR_POISON];
+        fill_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
+        fill_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
+        fill_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
+        fill_way[entry] <= req_header[HDR_WAY_MSB:HDR_WAY_LSB];
+      end
+    end
+
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (fill_allocate[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    logic [511:0] data;
+
+    always_ff @(posedge data_clk) begin
+      data <= req_data;
+    end
+
+    assign fill_data[entry] = data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_first <= 1'b0;
+    end else if (fill_allocate[0]) begin
+      fill_first <= fill_entry_valid[1];
+    end else if (fill_allocate[1]) begin
+      fill_first <= ~fill_entry_valid[0];
+    end
+  end
+
+  // CREDITS
+  // A dropped packet and a freed entry can meet in one cycle, so request
+  // credits owed are counted and returned one per cycle.
+  logic [2:0] owed;
+  logic [2:0] owed_total;
+
+  assign owed_total = owed + 3'(drop) + 3'(|free) + 3'(|fill_match);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 3'd0;
+      req_credit <= 1'b0;
+      req_fill_credit <= 1'b0;
+    end else begin
+      owed <= owed_total - 3'(owed_total != 3'd0);
+      req_credit <= owed_total != 3'd0;
+      req_fill_credit <= outcome_fill & ~outcome_replay;
+    end
+  end
+
+endmodule

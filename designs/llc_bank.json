@@ -19,7 +19,7 @@
   "model": "model/llc_ref.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/llc_bank/config.mk", "sdc": ["constraints/llc_bank_func.sdc"]},
+  "flow": {"config": "flow/llc_bank/config.mk", "sdc": ["constraints/llc_bank_flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -25,6 +25,8 @@ port                    dir  width  function
 ``scan_en``             in   1      shift enable for every chain
 ``scan_in``             in   36     one bit per chain of the top level
 ``scan_out``            out  36     one bit per chain of the top level
+``scan_bank_in``        in   256    bank chains, chain c of bank b at bit 32b+c
+``scan_bank_out``       out  256    bank chains, as ``scan_bank_in``
 ``req_valid``           in   1      a request, configuration packet or fill
 ``req_header``          in   64     request header
 ``req_data``            in   512    write, fill or configuration data
@@ -43,9 +45,9 @@ port                    dir  width  function
 ``mem_active``          out  1      the slice may send on the memory side
 ======================  ===  =====  ==============================================
 
-Each bank partition has 32 scan chains of its own, whose ports are the
-partition's and are joined at the slice's north and south edges. They are
-listed with the partition ports below.
+Each bank partition has 32 scan chains of its own, which run between the
+``scan_bank_in`` and ``scan_bank_out`` ports over the bank's far edge, so
+that no chain crosses a partition boundary.
 
 Request header
 --------------
@@ -302,9 +304,11 @@ Latency and throughput
 
 Latency is counted in ``clk`` edges, the edge that samples ``req_valid``
 being edge 1. A READ hit with no contention drives ``rsp_valid`` from edge
-9, so its latency is 9 cycles (10 with fewer than 8 decode lanes). The slice takes one request and
+9, so its latency is 9 cycles with 8 decode lanes and 10 cycles with the 4 lanes
+that the bank is built with. The slice takes one request and
 returns one line per cycle when its requests are spread over the banks, and
-a single bank returns a line per cycle on a stream of READ hits.
+a single bank returns a line every other cycle on a stream of READ hits,
+since its 4 decode lanes take two beats a line (``ECC_LANES``, see the plan).
 
 Partition ports
 ---------------

@@ -1,6 +1,6 @@
 // One bank of the LLC slice: 64 sets of 8 ways, hardened as a partition.
 module llc_bank #(
-  parameter int ECC_LANES = 8
+  parameter int ECC_LANES = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,

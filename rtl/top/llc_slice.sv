@@ -9,6 +9,8 @@ module llc_slice
   input  logic                 scan_en,
   input  logic [35:0]          scan_in,
   output logic [35:0]          scan_out,
+  input  logic [255:0]         scan_bank_in,     // chain c of bank b at bit 32b+c
+  output logic [255:0]         scan_bank_out,
 
   // REQUEST CHANNEL
   input  logic                 req_valid,
@@ -178,19 +180,20 @@ module llc_slice
   );
 
   // SCAN
-  // Chains are stitched by the flow after synthesis. The bank chain inputs
-  // and the top's own chain outputs are tied off here until then, and this
-  // is the one place where the chains are joined.
+  // The top's own chains are stitched by the flow after synthesis, so their
+  // outputs are tied off here until then. Every bank chain runs between
+  // slice ports of its own and never joins a top flop.
   logic [BANKS-1:0][31:0] bank_scan_in;
+  logic [BANKS-1:0][31:0] bank_scan_out;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] top_scan_in;
-  logic [BANKS-1:0][31:0] bank_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign top_scan_in = scan_in;
-  assign bank_scan_in = '0;
   assign scan_out = '0;
+  assign bank_scan_in = scan_bank_in;
+  assign scan_bank_out = bank_scan_out;
 
   // The hub schedules every line by its grants, so the banks' own valid
   // flags on the response and memory paths are not needed here.

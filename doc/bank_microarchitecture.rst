@@ -74,8 +74,7 @@ poison bit per word for a merged line, and the flags of its response. It is
 freed in the L2 of its last pass, or, for a READ that found a double tag
 error and then missed, when its FILL arrives. A fill entry is freed in its
 L2 and its line is taken into L3 at the following edge, which is before the
-hub can refill the entry. The line and byte-enable registers of each entry
-and each memory-side line slot load through their own clock gate.
+hub can refill the entry.
 
 L0 picks one class of candidate, in order of priority:
 
@@ -122,10 +121,12 @@ second pass. A FILL matches a way that is pending with its own tag and
 domain.
 
 All tag writes go through the write buffer as whole 8-way rows and are
-written to both macros in a drain cycle. The row is formed in L2 from
-precomputed variants per way, and the check bits of a changed flag are the
-old check bits with that bit's code column added, so no encoder sits behind
-the late way selects. A corrected row is encoded from the corrected data,
+written to both macros in a drain cycle. The buffer keeps its newest row in
+entry 0. A push shifts all three entries up by one, a drain writes entry
+``count - 1``, and the L1 bypass takes the lowest entry that matches. The
+row is formed in L2 from precomputed variants per way, and the check bits of
+a changed flag are the old check bits with that bit's code column added, so
+no encoder sits behind the late way selects. A corrected row is encoded from the corrected data,
 and an entry with two errors is written as zero, which is a code word.
 
 Bypasses
@@ -277,6 +278,41 @@ epoch are dropped by the hub before they reach a bank.
 grant loads the output register from the head of the response queue, or
 straight from the L5 register when the queue is empty.
 
+Storage
+-------
+
+ASAP7 has no flip-flop with an enable, and its flip-flops have an inverted
+output. A register that holds therefore costs a flop, an inverter and a 2:1
+mux on every bit, and wide queues with multi-way read muxes cost about five
+cells per stored bit. We hold wide storage by clock gating through
+``llc_clock_gate`` and read it through AND-OR selects:
+
+* Every byte of a request entry's line has its own gate. It loads on
+  arrival, or on a merge when its byte enable is clear, so the merge needs no
+  hold mux. The header fields and byte enables of an entry share one gate,
+  and each fill entry has one gate.
+* The L2 line, for the data array and the memory-side slots, and the FILL
+  line taken into L3 are selected inside ``llc_bank_entries``, next to the
+  line flops, so the AND-OR takes their inverted outputs directly.
+* The response queue has a gate per entry and one-hot read and write
+  pointers. The output register loads through a gate on the grant, from an
+  AND-OR of the head and the L5 register.
+* The ages of each set load through the set's own gate, from one write
+  value shared by all 64 sets.
+* The tag write buffer shifts through a single gate on a push, so no entry
+  has an input mux.
+* The memory-side header slots and output line, the last-write register of
+  the lookup, the L1 to L3 operation registers, the L3 line and check
+  registers, the L5 line register and the sequencer's tags each load through
+  a gate on their own load condition.
+
+No logic moved between stages. The set-state loop now ends in the shared
+clear select and the flop inputs, where each set had two mux levels before.
+Its write enable, which depends only on the operation kind and the L1 check
+flags, drives the gate enables. The push of the tag buffer, which depends on
+the L2 way selects, now drives a gate enable rather than the select of an
+input mux, so the timing of that enable must be checked at the gates.
+
 Error injection
 ---------------
 
@@ -336,3 +372,32 @@ pipeline control and the rest     710
 The response queue holds 6 entries so that its reservation does not limit a
 stream of READ hits to one bank. With 4 entries such a stream issues 4 times
 in 6 cycles, and the bank saves 1,064 flops.
+
+The bank's ORFS synthesis (hierarchical, ``-noabc``, LVT, RVT and SLVT
+cells) with 4 lanes maps the units as follows, counted with their
+submodules. The first column is the first full RTL version and the second
+the gated storage above. The bank's own logic lost the line selects that
+moved into the entries.
+
+=====================  ============  ============
+unit                   first RTL     gated
+=====================  ============  ============
+entries                      18,642        16,846
+response queue               21,669         7,533
+memory-side queue            12,448        12,133
+set state                    10,075         4,862
+tag array                     9,658         7,412
+lookup                        6,783         5,841
+decode                        5,651         4,401
+data array                    5,518         4,758
+sequencer                     1,078           654
+counters                        427           427
+issue                            83            83
+bank, own logic               9,791         2,437
+total cells                 101,823        67,387
+buffers                       9,243         5,439
+flops                        15,441        15,444
+clock gates                       9           354
+=====================  ============  ============
+
+The three extra flops are the wider one-hot pointers of the response queue.

@@ -160,7 +160,6 @@ module llc_bank #(
   logic [3:0][15:0]  request_id;
   logic [3:0][2:0]   request_way;
   logic [3:0][7:0]   request_poison;
-  logic [3:0][511:0] request_data;
   logic [3:0][63:0]  request_byte_en;
   logic [1:0]        fill_domain;
   logic [1:0]        fill_reserved;
@@ -170,7 +169,6 @@ module llc_bank #(
   logic [1:0][5:0]   fill_set;
   logic [1:0][15:0]  fill_id;
   logic [1:0][2:0]   fill_way;
-  logic [1:0][511:0] fill_data;
   logic              entries_idle;
 
   // Pipeline signals used by the entries
@@ -210,6 +208,10 @@ module llc_bank #(
   logic        merge;
   logic [1:0]  merge_index;
   logic [511:0] l5_line;
+  logic [511:0] l2_line;
+  logic        l3_fill;
+  logic        l3_fill_index;
+  logic [511:0] fill_line;
   logic [7:0]  l5_corrected;
   logic [7:0]  l5_uncorrectable;
 
@@ -252,7 +254,6 @@ module llc_bank #(
     .request_id            (request_id),
     .request_way           (request_way),
     .request_poison        (request_poison),
-    .request_data          (request_data),
     .request_byte_en       (request_byte_en),
     .fill_domain           (fill_domain),
     .fill_reserved         (fill_reserved),
@@ -262,7 +263,13 @@ module llc_bank #(
     .fill_set              (fill_set),
     .fill_id               (fill_id),
     .fill_way              (fill_way),
-    .fill_data             (fill_data),
+    .line_fill             (l2_fill),
+    .line_request_index    (l2_request_index),
+    .line_fill_index       (l2_fill_index),
+    .line                  (l2_line),
+    .raw_fill              (l3_fill),
+    .raw_fill_index        (l3_fill_index),
+    .raw_line              (fill_line),
     .issue_request         (issue & ~choose_fill & ~choose_clean),
     .issue_request_index   (l0_request_index),
     .issue_fill            (issue & choose_fill),
@@ -312,6 +319,7 @@ module llc_bank #(
   llc_bank_clean u_clean (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (clean_start),
     .start_set       (l2_set),
     .start_mask      (clean_mask),
@@ -444,27 +452,34 @@ module llc_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      l1_lookup <= l0_lookup;
-      l1_write <= l0_write;
-      l1_full <= l0_full;
-      l1_pass2 <= l0_pass2;
-      l1_fill <= pick_fill;
-      l1_clean <= pick_clean;
-      l1_config <= l0_config;
-      l1_domain <= l0_domain;
-      l1_tag <= l0_tag;
-      l1_set <= l0_set;
-      l1_set_select <= 64'd1 << l0_set;
-      l1_way <= l0_way;
-      l1_reserved <= l0_reserved;
-      l1_request_index <= l0_request_index;
-      l1_fill_index <= fill_index;
-      l1_same_set <= l1_valid & (l0_set == l1_set);
-      l1_same_tag <= l0_tag == l1_tag;
-      l1_counter_bypass <= l2_valid & (l0_set == l2_set);
-    end
+  logic l1_clk;
+
+  llc_clock_gate u_l1_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (l1_clk)
+  );
+
+  always_ff @(posedge l1_clk) begin
+    l1_lookup <= l0_lookup;
+    l1_write <= l0_write;
+    l1_full <= l0_full;
+    l1_pass2 <= l0_pass2;
+    l1_fill <= pick_fill;
+    l1_clean <= pick_clean;
+    l1_config <= l0_config;
+    l1_domain <= l0_domain;
+    l1_tag <= l0_tag;
+    l1_set <= l0_set;
+    l1_set_select <= 64'd1 << l0_set;
+    l1_way <= l0_way;
+    l1_reserved <= l0_reserved;
+    l1_request_index <= l0_request_index;
+    l1_fill_index <= fill_index;
+    l1_same_set <= l1_valid & (l0_set == l1_set);
+    l1_same_tag <= l0_tag == l1_tag;
+    l1_counter_bypass <= l2_valid & (l0_set == l2_set);
   end
 
   // L2 REGISTER
@@ -476,26 +491,33 @@ module llc_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (l1_valid) begin
-      l2_lookup <= l1_lookup;
-      l2_write <= l1_write;
-      l2_full <= l1_full;
-      l2_pass2 <= l1_pass2;
-      l2_fill <= l1_fill;
-      l2_clean <= l1_clean;
-      l2_config <= l1_config;
-      l2_domain <= l1_domain;
-      l2_tag <= l1_tag;
-      l2_set <= l1_set;
-      l2_set_select <= l1_set_select;
-      l2_way <= l1_way;
-      l2_reserved <= l1_reserved;
-      l2_request_index <= l1_request_index;
-      l2_fill_index <= l1_fill_index;
-      l2_same_set <= l1_same_set;
-      l2_same_tag <= l1_same_tag;
-    end
+  logic l2_clk;
+
+  llc_clock_gate u_l2_gate (
+    .clk       (clk),
+    .enable    (l1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (l2_clk)
+  );
+
+  always_ff @(posedge l2_clk) begin
+    l2_lookup <= l1_lookup;
+    l2_write <= l1_write;
+    l2_full <= l1_full;
+    l2_pass2 <= l1_pass2;
+    l2_fill <= l1_fill;
+    l2_clean <= l1_clean;
+    l2_config <= l1_config;
+    l2_domain <= l1_domain;
+    l2_tag <= l1_tag;
+    l2_set <= l1_set;
+    l2_set_select <= l1_set_select;
+    l2_way <= l1_way;
+    l2_reserved <= l1_reserved;
+    l2_request_index <= l1_request_index;
+    l2_fill_index <= l1_fill_index;
+    l2_same_set <= l1_same_set;
+    l2_same_tag <= l1_same_tag;
   end
 
   // TAG ARRAY
@@ -512,6 +534,7 @@ module llc_bank #(
   ) u_tag_array (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read         (chosen),
     .read_set     (l0_set),
     .drain        (drain),
@@ -541,6 +564,7 @@ module llc_bank #(
   llc_bank_set_state u_set_state (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_select  (l1_set_select),
     .stale_clear  (stale_clear),
     .ages         (set_ages),
@@ -597,6 +621,7 @@ module llc_bank #(
   llc_bank_lookup u_lookup (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .op_valid              (l2_valid),
     .op_lookup             (l2_lookup),
     .op_write              (l2_write),
@@ -663,10 +688,8 @@ module llc_bank #(
   );
 
   // L2 LINE SOURCE
-  logic [511:0] l2_line;
   logic [7:0]   l2_word_poison;
 
-  assign l2_line = l2_fill ? fill_data[l2_fill_index] : request_data[l2_request_index];
   assign l2_word_poison = l2_pass2 ? request_poison[l2_request_index]
                         : {8{l2_fill & fill_poison[l2_fill_index]}};
 
@@ -708,8 +731,6 @@ module llc_bank #(
   // merge target and the memory slots of a writeback read.
   logic        l3_valid;
   logic        l3_raw;
-  logic        l3_fill;
-  logic        l3_fill_index;
   logic [7:0]  l3_count;
   logic [CONTROL_BITS-1:0] l3_control;
   logic [CONTROL_BITS-1:0] l2_control;
@@ -736,15 +757,22 @@ module llc_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (l2_valid) begin
-      l3_raw <= ~(data_enable & ~data_write);
-      l3_fill <= l2_fill;
-      l3_fill_index <= l2_fill_index;
-      l3_count <= l2_config ? config_count : 8'd0;
-      l3_control <= l2_control;
-      l3_line_slot <= mem_line_slot;
-    end
+  logic l3_clk;
+
+  llc_clock_gate u_l3_gate (
+    .clk       (clk),
+    .enable    (l2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (l3_clk)
+  );
+
+  always_ff @(posedge l3_clk) begin
+    l3_raw <= ~(data_enable & ~data_write);
+    l3_fill <= l2_fill;
+    l3_fill_index <= l2_fill_index;
+    l3_count <= l2_config ? config_count : 8'd0;
+    l3_control <= l2_control;
+    l3_line_slot <= mem_line_slot;
   end
 
   // DATA ARRAY
@@ -752,10 +780,12 @@ module llc_bank #(
   logic [63:0]  l4_check;
   logic [511:0] raw_line;
 
-  assign raw_line = l3_fill ? fill_data[l3_fill_index] : {504'd0, l3_count};
+  // The count is zero on a FILL and the fill line is zero on anything else.
+  assign raw_line = {fill_line[511:8], fill_line[7:0] | l3_count};
 
   llc_bank_data_array u_data_array (
     .clk            (clk),
+    .scan_en        (scan_en),
     .enable         (data_enable),
     .write          (data_write),
     .way            (data_way),
@@ -783,6 +813,7 @@ module llc_bank #(
   ) u_decode (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .valid_in          (l3_valid),
     .control_in        ({l3_control, l3_line_slot}),
     .raw_in            (l3_raw),
@@ -831,6 +862,7 @@ module llc_bank #(
   ) u_response_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .valid      (l5_respond_valid),
     .header     (l5_header),
     .data       (l5_line),

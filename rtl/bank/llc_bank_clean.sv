@@ -2,6 +2,7 @@
 module llc_bank_clean (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // Load from L2
   input  logic          start,
@@ -66,12 +67,19 @@ module llc_bank_clean (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      set <= start_set;
-      tags <= start_tags;
-      domains <= start_domains;
-    end
+  logic start_clk;
+
+  llc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    set <= start_set;
+    tags <= start_tags;
+    domains <= start_domains;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Data and check-bit macros of the bank with the write encoders and the L3 line register.
 module llc_bank_data_array (
   input  logic          clk,
+  input  logic          scan_en,
 
   // L2 access
   input  logic          enable,
@@ -88,11 +89,20 @@ module llc_bank_data_array (
 
   // The register holds between operations, so that a two-beat decode reads
   // it twice.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      line <= raw ? raw_data : group_line[group_read];
-      check <= group_check[group_read];
-    end
+  logic line_clk;
+
+  llc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line <= (raw ? raw_data : 512'd0)
+          | ((~raw & ~group_read) ? group_line[0] : 512'd0)
+          | ((~raw & group_read) ? group_line[1] : 512'd0);
+    check <= group_check[group_read];
   end
 
 endmodule

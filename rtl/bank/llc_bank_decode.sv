@@ -5,6 +5,7 @@ module llc_bank_decode #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // L3 stage
   input  logic                    valid_in,    // an operation is in L3
@@ -75,14 +76,21 @@ module llc_bank_decode #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (valid) begin
-        control_out <= control;
-        for (int word = 0; word < 8; word++) begin
-          line_out[word*64 +: 64] <= raw ? line[word*64 +: 64] : lane_fixed[word];
-          corrected_out[word] <= ~raw & lane_corrected[word];
-          uncorrectable_out[word] <= ~raw & lane_uncorrectable[word];
-        end
+    logic out_clk;
+
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (valid),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      control_out <= control;
+      for (int word = 0; word < 8; word++) begin
+        line_out[word*64 +: 64] <= raw ? line[word*64 +: 64] : lane_fixed[word];
+        corrected_out[word] <= ~raw & lane_corrected[word];
+        uncorrectable_out[word] <= ~raw & lane_uncorrectable[word];
       end
     end
   end else begin : g_two_beats
@@ -110,21 +118,37 @@ module llc_bank_decode #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (valid) begin
-        for (int word = 0; word < LANES; word++) begin
-          line_out[word*64 +: 64] <= raw ? line[word*64 +: 64] : lane_fixed[word];
-          corrected_out[word] <= ~raw & lane_corrected[word];
-          uncorrectable_out[word] <= ~raw & lane_uncorrectable[word];
-        end
+    logic first_clk;
+    logic second_clk;
+
+    llc_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (valid),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    llc_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (second),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      for (int word = 0; word < LANES; word++) begin
+        line_out[word*64 +: 64] <= raw ? line[word*64 +: 64] : lane_fixed[word];
+        corrected_out[word] <= ~raw & lane_corrected[word];
+        uncorrectable_out[word] <= ~raw & lane_uncorrectable[word];
       end
-      if (second) begin
-        control_out <= control;
-        for (int word = LANES; word < 8; word++) begin
-          line_out[word*64 +: 64] <= raw ? line[word*64 +: 64] : lane_fixed[word-LANES];
-          corrected_out[word] <= ~raw & lane_corrected[word-LANES];
-          uncorrectable_out[word] <= ~raw & lane_uncorrectable[word-LANES];
-        end
+    end
+
+    always_ff @(posedge second_clk) begin
+      control_out <= control;
+      for (int word = LANES; word < 8; word++) begin
+        line_out[word*64 +: 64] <= raw ? line[word*64 +: 64] : lane_fixed[word-LANES];
+        corrected_out[word] <= ~raw & lane_corrected[word-LANES];
+        uncorrectable_out[word] <= ~raw & lane_uncorrectable[word-LANES];
       end
     end
   end

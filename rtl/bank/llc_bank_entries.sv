@@ -35,7 +35,6 @@ module llc_bank_entries (
   output logic [3:0][15:0]     request_id,
   output logic [3:0][2:0]      request_way,
   output logic [3:0][7:0]      request_poison,
-  output logic [3:0][511:0]    request_data,
   output logic [3:0][63:0]     request_byte_en,
 
   // Fill entries
@@ -47,7 +46,15 @@ module llc_bank_entries (
   output logic [1:0][5:0]      fill_set,
   output logic [1:0][15:0]     fill_id,
   output logic [1:0][2:0]      fill_way,
-  output logic [1:0][511:0]    fill_data,
+
+  // Lines read out at L2 and, for a FILL, at L3
+  input  logic                 line_fill,
+  input  logic [1:0]           line_request_index,
+  input  logic                 line_fill_index,
+  output logic [511:0]         line,
+  input  logic                 raw_fill,
+  input  logic                 raw_fill_index,
+  output logic [511:0]         raw_line,
 
   // L0 issue
   input  logic                 issue_request,
@@ -83,6 +90,9 @@ module llc_bank_entries (
 );
 
   import llc_pkg::*;
+
+  logic [3:0][511:0] request_data;
+  logic [1:0][511:0] fill_data;
 
   // DECODE
   logic [2:0] opcode;
@@ -132,15 +142,9 @@ module llc_bank_entries (
   // MERGE
   // Enabled bytes keep the write data, the rest take the corrected line. A
   // word that stayed uncorrectable and is not fully overwritten is poisoned.
-  logic [3:0][511:0] merge_data_next;
   logic [3:0][7:0]   merge_poison_next;
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_merge
-    for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_byte
-      assign merge_data_next[entry][byte_index*8 +: 8] = request_byte_en[entry][byte_index]
-                                                      ? request_data[entry][byte_index*8 +: 8]
-                                                      : merge_line[byte_index*8 +: 8];
-    end
     for (genvar word = 0; word < 8; word++) begin : g_word
       assign merge_poison_next[entry][word] = merge_uncorrectable[word] & ~(&request_byte_en[entry][word*8 +: 8]);
     end
@@ -151,7 +155,6 @@ module llc_bank_entries (
     logic kill_here;
     logic outcome_here;
     logic merge_here;
-    logic data_clk;
 
     assign issue_here = issue_request & (issue_request_index == 2'(entry));
     assign kill_here = kill_request & (kill_request_index == 2'(entry));
@@ -217,15 +220,30 @@ module llc_bank_entries (
     end
 
     // Header fields
+    logic header_clk;
+
+    llc_clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    (allocate[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (header_clk)
+    );
+
+    logic [63:0] byte_en;
+
+    always_ff @(posedge header_clk) begin
+      request_write[entry] <= opcode == OP_WRITE;
+      request_config[entry] <= opcode == OP_CFG_READ;
+      request_full[entry] <= &req_byte_en;
+      request_domain[entry] <= req_header[HDR_DOMAIN];
+      request_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
+      request_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
+      request_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
+      byte_en <= req_byte_en;
+    end
+
     always_ff @(posedge clk) begin
       if (allocate[entry]) begin
-        request_write[entry] <= opcode == OP_WRITE;
-        request_config[entry] <= opcode == OP_CFG_READ;
-        request_full[entry] <= &req_byte_en;
-        request_domain[entry] <= req_header[HDR_DOMAIN];
-        request_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
-        request_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
-        request_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
         request_way[entry] <= req_header[HDR_WAY_MSB:HDR_WAY_LSB];
         request_poison[entry] <= 8'd0;
       end else begin
@@ -238,28 +256,43 @@ module llc_bank_entries (
       end
     end
 
-    // Line and byte enables, loaded on arrival and on a merge
-    llc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (allocate[entry] | merge_here),
-      .scan_en   (scan_en),
-      .gated_clk (data_clk)
-    );
-
+    // Line bytes
+    // A byte loads on arrival, or on a merge when its enable is clear. Every
+    // byte has its own gate because a per-bit hold mux costs more.
     logic [511:0] data;
-    logic [63:0]  byte_en;
 
-    always_ff @(posedge data_clk) begin
-      if (allocate[entry]) begin
-        data <= req_data;
-        byte_en <= req_byte_en;
-      end else begin
-        data <= merge_data_next[entry];
+    for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_byte
+      logic byte_clk;
+
+      llc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (allocate[entry] | (merge_here & ~byte_en[byte_index])),
+        .scan_en   (scan_en),
+        .gated_clk (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        data[byte_index*8 +: 8] <= allocate[entry] ? req_data[byte_index*8 +: 8] : merge_line[byte_index*8 +: 8];
       end
     end
 
     assign request_data[entry] = data;
     assign request_byte_en[entry] = byte_en;
+  end
+
+  // LINE READ
+  // The read selects sit beside the line flops, whose inverted outputs the
+  // AND-OR then takes without inverters.
+  always_comb begin
+    line = 512'd0;
+    raw_line = 512'd0;
+    for (int entry = 0; entry < 4; entry++) begin
+      line |= (~line_fill & (line_request_index == 2'(entry))) ? request_data[entry] : 512'd0;
+    end
+    for (int entry = 0; entry < 2; entry++) begin
+      line |= (line_fill & (line_fill_index == 1'(entry))) ? fill_data[entry] : 512'd0;
+      raw_line |= (raw_fill & (raw_fill_index == 1'(entry))) ? fill_data[entry] : 512'd0;
+    end
   end
 
   // ARRIVAL ORDER
@@ -366,18 +399,6 @@ module llc_bank_entries (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (fill_allocate[entry]) begin
-        fill_domain[entry] <= req_header[HDR_DOMAIN];
-        fill_reserved[entry] <= req_header[HDR_RESERVED];
-        fill_poison[entry] <= req_header[HDR_POISON];
-        fill_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
-        fill_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
-        fill_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
-        fill_way[entry] <= req_header[HDR_WAY_MSB:HDR_WAY_LSB];
-      end
-    end
-
     llc_clock_gate u_gate (
       .clk       (clk),
       .enable    (fill_allocate[entry]),
@@ -388,6 +409,13 @@ module llc_bank_entries (
     logic [511:0] data;
 
     always_ff @(posedge data_clk) begin
+      fill_domain[entry] <= req_header[HDR_DOMAIN];
+      fill_reserved[entry] <= req_header[HDR_RESERVED];
+      fill_poison[entry] <= req_header[HDR_POISON];
+      fill_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
+      fill_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
+      fill_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
+      fill_way[entry] <= req_header[HDR_WAY_MSB:HDR_WAY_LSB];
       data <= req_data;
     end
 

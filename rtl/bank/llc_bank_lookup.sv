@@ -2,6 +2,7 @@
 module llc_bank_lookup (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // L2 operation
   input  logic          op_valid,
@@ -497,16 +498,23 @@ module llc_bank_lookup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_valid) begin
-      last_entry <= row;
-      last_modified <= modified;
-      last_new_tag <= new_tag;
-      last_inject <= inject;
-      last_ages <= ages_next;
-      last_order <= order_next;
-      last_counters <= counters_next;
-    end
+  logic last_clk;
+
+  llc_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (op_valid),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_entry <= row;
+    last_modified <= modified;
+    last_new_tag <= new_tag;
+    last_inject <= inject;
+    last_ages <= ages_next;
+    last_order <= order_next;
+    last_counters <= counters_next;
   end
 
   // The flag copy has its own reset and clear, because a guide change

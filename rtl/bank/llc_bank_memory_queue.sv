@@ -138,15 +138,28 @@ module llc_bank_memory_queue #(
       end
     end
 
+    // The poison bit is completed in L5 and keeps its own load logic.
+    logic slot_clk;
+
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_first | write_second),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      header[slot][63] <= write_first ? first_header[63] : second_header[63];
+      header[slot][HDR_POISON-1:0] <= write_first ? first_header[HDR_POISON-1:0] : second_header[HDR_POISON-1:0];
+      has_line[slot] <= write_first & first_line;
+      pair[slot] <= write_first & first_pair;
+    end
+
     always_ff @(posedge clk) begin
       if (write_first) begin
-        header[slot] <= first_header;
-        has_line[slot] <= first_line;
-        pair[slot] <= first_pair;
+        header[slot][HDR_POISON] <= first_header[HDR_POISON];
       end else if (write_second) begin
-        header[slot] <= second_header;
-        has_line[slot] <= 1'b0;
-        pair[slot] <= 1'b0;
+        header[slot][HDR_POISON] <= second_header[HDR_POISON];
       end else if (complete && complete_slot == SLOT_BITS'(slot)) begin
         header[slot][HDR_POISON] <= complete_poison;
       end
@@ -179,6 +192,30 @@ module llc_bank_memory_queue #(
   end
 
   // OUTPUT REGISTER
+  logic [HEADERS-1:0] head_select;
+  logic [LINES-1:0]   line_select;
+  logic [63:0]        head_header;
+  logic [511:0]       head_line;
+
+  for (genvar slot = 0; slot < HEADERS; slot++) begin : g_head
+    assign head_select[slot] = head == SLOT_BITS'(slot);
+  end
+
+  for (genvar slot = 0; slot < LINES; slot++) begin : g_line_head
+    assign line_select[slot] = has_line[head] & (line_head == LINE_BITS_INDEX'(slot));
+  end
+
+  always_comb begin
+    head_header = 64'd0;
+    head_line = 512'd0;
+    for (int slot = 0; slot < HEADERS; slot++) begin
+      head_header |= head_select[slot] ? header[slot] : 64'd0;
+    end
+    for (int slot = 0; slot < LINES; slot++) begin
+      head_line |= line_select[slot] ? line[slot] : 512'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_valid <= 1'b0;
@@ -190,15 +227,22 @@ module llc_bank_memory_queue #(
       mem_notice <= notice;
       mem_notice_pair <= notice & notice_two;
       if (pop) begin
-        mem_header <= header[head];
+        mem_header <= head_header;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      mem_data <= has_line[head] ? line[line_head] : 512'd0;
-    end
+  logic data_clk;
+
+  llc_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    mem_data <= head_line;
   end
 
 endmodule

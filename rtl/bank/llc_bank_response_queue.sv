@@ -4,6 +4,7 @@ module llc_bank_response_queue #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // L5 stage
   input  logic          valid,
@@ -18,30 +19,76 @@ module llc_bank_response_queue #(
   output logic [511:0]  rsp_data
 );
 
-  localparam int WIDTH = 20 + 512;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic             empty;
-  logic [WIDTH-1:0] head;
-  logic             take_direct;
-  logic             push;
+  // POINTERS
+  // One-hot pointers drive the entry gates and the head select directly.
+  logic [DEPTH-1:0]      write_select;
+  logic [DEPTH-1:0]      read_select;
+  logic [COUNT_BITS-1:0] entries;
+  logic                  empty;
+  logic                  full;
+  logic                  push;
+  logic                  pop;
 
-  assign take_direct = grant & empty;
-  assign push = valid & ~take_direct;
+  assign empty = entries == '0;
+  assign full = entries == COUNT_BITS'(DEPTH);
+  assign count = entries;
 
-  llc_fifo #(
-    .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
-  ) u_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (push),
-    .push_data ({header, data}),
-    .pop       (grant & ~empty),
-    .head      (head),
-    .empty     (empty),
-    .full      (),
-    .count     (count)
-  );
+  // A push into a full queue is ignored unless the same cycle pops.
+  assign pop = grant & ~empty;
+  assign push = valid & ~(grant & empty) & (~full | pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
+      entries <= '0;
+    end else begin
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      if (push != pop) begin
+        entries <= push ? entries + 1'b1 : entries - 1'b1;
+      end
+    end
+  end
+
+  // STORAGE
+  logic [DEPTH-1:0][19:0]  stored_header;
+  logic [DEPTH-1:0][511:0] stored_data;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push & write_select[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_header[entry] <= header;
+      stored_data[entry] <= data;
+    end
+  end
+
+  // OUTPUT SELECT
+  logic [19:0]  next_header;
+  logic [511:0] next_data;
+
+  always_comb begin
+    next_header = empty ? header : 20'd0;
+    next_data = empty ? data : 512'd0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      next_header |= (~empty & read_select[entry]) ? stored_header[entry] : 20'd0;
+      next_data |= (~empty & read_select[entry]) ? stored_data[entry] : 512'd0;
+    end
+  end
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
@@ -51,15 +98,22 @@ module llc_bank_response_queue #(
     end else begin
       rsp_valid <= grant;
       if (grant) begin
-        rsp_header <= take_direct ? {12'd0, header} : {12'd0, head[WIDTH-1:512]};
+        rsp_header <= {12'd0, next_header};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      rsp_data <= take_direct ? data : head[511:0];
-    end
+  logic data_clk;
+
+  llc_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (grant),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rsp_data <= next_data;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module llc_bank_set_state (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // L1 read
   input  logic [63:0]  read_select,           // one-hot set of the L1 operation
@@ -28,16 +29,26 @@ module llc_bank_set_state (
   endfunction
 
   // STATE FLOPS
+  // Every set loads the one shared write value through its own clock gate.
+  // The loop from L2 then ends at the flop inputs with no hold mux.
   logic [63:0][23:0] set_ages;
   logic [63:0]       set_flag;
+  logic [23:0]       ages_in;
+
+  assign ages_in = clear ? RESET_AGES : write_ages;
 
   for (genvar set = 0; set < 64; set++) begin : g_set
-    always_ff @(posedge clk) begin
-      if (clear & clear_select[set]) begin
-        set_ages[set] <= RESET_AGES;
-      end else if (write_enable & write_select[set]) begin
-        set_ages[set] <= write_ages;
-      end
+    logic ages_clk;
+
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((clear & clear_select[set]) | (write_enable & write_select[set])),
+      .scan_en   (scan_en),
+      .gated_clk (ages_clk)
+    );
+
+    always_ff @(posedge ages_clk) begin
+      set_ages[set] <= ages_in;
     end
 
     always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module llc_bank_tag_array #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // L0 access
   input  logic          read,
@@ -31,14 +32,15 @@ module llc_bank_tag_array #(
   localparam int COUNT_BITS = $clog2(BUFFER_DEPTH + 1);
 
   // WRITE BUFFER
-  // Entry 0 is the oldest. A drain writes it and shifts the rest down.
+  // Entry 0 is the newest. A push shifts every entry up by one through a
+  // single clock gate, and no entry needs an input mux. A drain writes entry
+  // count-1.
   logic [BUFFER_DEPTH-1:0][5:0]   buffer_set;
   logic [BUFFER_DEPTH-1:0][287:0] buffer_row;
   logic [COUNT_BITS-1:0]          count;
-  logic [COUNT_BITS-1:0]          push_slot;
+  logic                           buffer_clk;
 
   assign buffer_count = count;
-  assign push_slot = count - COUNT_BITS'(drain);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,17 +50,34 @@ module llc_bank_tag_array #(
     end
   end
 
-  for (genvar slot = 0; slot < BUFFER_DEPTH; slot++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (push && push_slot == COUNT_BITS'(slot)) begin
-        buffer_set[slot] <= push_set;
-        buffer_row[slot] <= push_row;
-      end else if (drain) begin
-        if (slot < BUFFER_DEPTH - 1) begin
-          buffer_set[slot] <= buffer_set[(slot + 1) % BUFFER_DEPTH];
-          buffer_row[slot] <= buffer_row[(slot + 1) % BUFFER_DEPTH];
-        end
-      end
+  llc_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_set[0] <= push_set;
+    buffer_row[0] <= push_row;
+    for (int slot = 1; slot < BUFFER_DEPTH; slot++) begin
+      buffer_set[slot] <= buffer_set[slot-1];
+      buffer_row[slot] <= buffer_row[slot-1];
+    end
+  end
+
+  // OLDEST ENTRY
+  logic [BUFFER_DEPTH-1:0] oldest;
+  logic [5:0]              oldest_set;
+  logic [287:0]            oldest_row;
+
+  always_comb begin
+    oldest_set = 6'd0;
+    oldest_row = 288'd0;
+    for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+      oldest[slot] = count == COUNT_BITS'(slot + 1);
+      oldest_set |= oldest[slot] ? buffer_set[slot] : 6'd0;
+      oldest_row |= oldest[slot] ? buffer_row[slot] : 288'd0;
     end
   end
 
@@ -72,8 +91,8 @@ module llc_bank_tag_array #(
 
   assign macro_enable = read | drain | clear;
   assign macro_write = drain | clear;
-  assign macro_address = clear ? clear_set : (drain ? buffer_set[0] : read_set);
-  assign write_row = clear ? 288'd0 : buffer_row[0];
+  assign macro_address = clear ? clear_set : (drain ? oldest_set : read_set);
+  assign write_row = clear ? 288'd0 : oldest_row;
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro
     llc_sram_tag u_sram (
@@ -88,14 +107,26 @@ module llc_bank_tag_array #(
 
   // L1 BYPASS
   // Rows still in the buffer are newer than the macro, the newest match first.
-  logic [287:0] row;
+  logic [BUFFER_DEPTH-1:0] match;
+  logic [BUFFER_DEPTH-1:0] take;
+  logic                    from_macro;
+  logic [287:0]            row;
+
+  for (genvar slot = 0; slot < BUFFER_DEPTH; slot++) begin : g_match
+    assign match[slot] = (COUNT_BITS'(slot) < count) & (buffer_set[slot] == lookup_set);
+    if (slot == 0) begin : g_newest
+      assign take[slot] = match[slot];
+    end else begin : g_older
+      assign take[slot] = match[slot] & ~(|match[slot-1:0]);
+    end
+  end
+
+  assign from_macro = ~(|match);
 
   always_comb begin
-    row = {read_data[1][143:0], read_data[0][143:0]};
+    row = from_macro ? {read_data[1][143:0], read_data[0][143:0]} : 288'd0;
     for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
-      if (COUNT_BITS'(slot) < count && buffer_set[slot] == lookup_set) begin
-        row = buffer_row[slot];
-      end
+      row |= take[slot] ? buffer_row[slot] : 288'd0;
     end
   end
 

@@ -25,8 +25,8 @@ port                    dir  width  function
 ``scan_en``             in   1      shift enable for every chain
 ``scan_in``             in   36     one bit per chain of the top level
 ``scan_out``            out  36     one bit per chain of the top level
-``scan_bank_in``        in   256    bank chains, chain c of bank b at bit 32b+c
-``scan_bank_out``       out  256    bank chains, as ``scan_bank_in``
+``scan_bank_in``        in   448    bank chains, chain c of bank b at bit 56b+c
+``scan_bank_out``       out  448    bank chains, as ``scan_bank_in``
 ``req_valid``           in   1      a request, configuration packet or fill
 ``req_header``          in   64     request header
 ``req_data``            in   512    write, fill or configuration data
@@ -45,7 +45,7 @@ port                    dir  width  function
 ``mem_active``          out  1      the slice may send on the memory side
 ======================  ===  =====  ==============================================
 
-Each bank partition has 32 scan chains of its own, which run between the
+Each bank partition has 56 scan chains of its own, which run between the
 ``scan_bank_in`` and ``scan_bank_out`` ports over the bank's far edge, so
 that no chain crosses a partition boundary.
 
@@ -324,8 +324,8 @@ port                 dir  width  function
 ``rst_n``            in   1      synchronous reset, low active
 ``test_mode``        in   1      test mode
 ``scan_en``          in   1      shift enable
-``scan_in``          in   32     chain inputs
-``scan_out``         out  32     chain outputs
+``scan_in``          in   56     chain inputs
+``scan_out``         out  56     chain outputs
 ``req_valid``        in   1      a request or fill for this bank
 ``req_header``       in   64     request header
 ``req_data``         in   512    data

@@ -218,9 +218,11 @@ Power and test
   their drops add: 1.5% in the bank and 1.0% at the top. IR analysis takes
   1.5 mW per 256x128 macro and 1.0 mW per other macro.
 - Full scan is inserted by the project's own flop swap and
-  location-ordered stitch. About 9,000 flops per bank over 32 chains give
-  about 281 flops a chain, and about 9,500 top flops over 36 chains about
-  264, within the sheet's 300. No chain crosses a partition boundary.
+  location-ordered stitch. The bank's first synthesis has 15,444 flops,
+  so it has 56 chains of at most 276 flops (32 chains would need 483), and
+  the top's 8,773 flops over 36 chains give at most 244, within the sheet's
+  300. No chain crosses a partition boundary, so every bank chain runs
+  between slice ports of its own over the bank's far edge.
 - Spare gates are placed near the bank's L2 logic for the ECO.
 
 Revisions

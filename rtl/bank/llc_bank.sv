@@ -6,8 +6,8 @@ module llc_bank #(
   input  logic          rst_n,
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [31:0]   scan_in,
-  output logic [31:0]   scan_out,
+  input  logic [55:0]   scan_in,
+  output logic [55:0]   scan_out,
 
   input  logic          req_valid,
   input  logic [63:0]   req_header,
@@ -49,7 +49,7 @@ module llc_bank #(
 
   // Chains are stitched after synthesis. The hub's drain needs nothing
   // from the bank beyond cfg_idle.
-  assign scan_out = 32'd0;
+  assign scan_out = 56'd0;
 
   logic unused_inputs;
   assign unused_inputs = ^{test_mode, scan_in, cfg_drain, cfg_inject[6:4]};

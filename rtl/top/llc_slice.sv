@@ -9,8 +9,8 @@ module llc_slice
   input  logic                 scan_en,
   input  logic [35:0]          scan_in,
   output logic [35:0]          scan_out,
-  input  logic [255:0]         scan_bank_in,     // chain c of bank b at bit 32b+c
-  output logic [255:0]         scan_bank_out,
+  input  logic [447:0]         scan_bank_in,     // chain c of bank b at bit 56b+c
+  output logic [447:0]         scan_bank_out,
 
   // REQUEST CHANNEL
   input  logic                 req_valid,
@@ -183,8 +183,8 @@ module llc_slice
   // The top's own chains are stitched by the flow after synthesis, so their
   // outputs are tied off here until then. Every bank chain runs between
   // slice ports of its own and never joins a top flop.
-  logic [BANKS-1:0][31:0] bank_scan_in;
-  logic [BANKS-1:0][31:0] bank_scan_out;
+  logic [BANKS-1:0][55:0] bank_scan_in;
+  logic [BANKS-1:0][55:0] bank_scan_out;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] top_scan_in;

@@ -1,0 +1,186 @@
+  // DIRECTED CASES
+  // Steps and expected outputs come from the reference model through
+  // model/gen_cases.py, one record a line, fields from bit 0 up: kind [7:0],
+  // response count [15:8], memory beat count [23:16], argument [63:24],
+  // byte enables or compare mask [127:64], header [191:128], data [703:192].
+  localparam int STEP_REQUEST = 1;
+  localparam int STEP_RESET = 2;
+  localparam int STEP_HOLD_FILLS = 3;
+  localparam int STEP_AUTO_FILLS = 4;
+  localparam int STEP_RELEASE_FILLS = 5;
+  localparam int STEP_END = 6;
+  localparam int STEP_REPEAT = 7;
+  localparam int STEP_MEM_READY = 8;
+  localparam int RECORD_RESPONSE = 1;
+  localparam int RECORD_BEAT = 2;
+  localparam int CASE_RECORDS = 4096;
+  localparam int STEP_TIMEOUT = 5000;
+
+  logic [703:0] case_stim [CASE_RECORDS];
+  logic [703:0] case_expect [CASE_RECORDS];
+  int expect_pointer;
+
+  task automatic run_case(string stem);
+    string stim_file;
+    string expect_file;
+    logic [703:0] record;
+    int responses;
+
+    stim_file = {"tests/cases/", stem, "_stim.hex"};
+    expect_file = {"tests/cases/", stem, "_expect.hex"};
+    foreach (case_stim[i]) begin
+      case_stim[i] = '0;
+      case_expect[i] = '0;
+    end
+    $readmemh(stim_file, case_stim);
+    $readmemh(expect_file, case_expect);
+    if (case_stim[0][7:0] == 8'd0 || case_expect[0][7:0] == 8'd0)
+      fail($sformatf("cannot read %s or %s", stim_file, expect_file));
+
+    expect_mode = 1'b1;
+    injection_expected = 1'b1;
+    expect_pointer = 0;
+    for (step_index = 0; step_index < CASE_RECORDS; step_index++) begin
+      record = case_stim[step_index];
+      if (int'(record[7:0]) == STEP_END)
+        break;
+      responses = int'(record[15:8]);
+      load_expectations(responses, int'(record[23:16]));
+      case (int'(record[7:0]))
+        STEP_REQUEST: begin
+          request_queue.push_back('{header: record[191:128], data: record[703:192],
+                                    byte_en: record[127:64]});
+          finish_step(responses);
+        end
+        STEP_REPEAT: repeat_step(record);
+        STEP_RESET: do_reset(int'(record[63:24]));
+        STEP_HOLD_FILLS: fill_hold = 1'b1;
+        STEP_AUTO_FILLS: fill_hold = 1'b0;
+        STEP_RELEASE_FILLS: begin
+          release_fills(int'(record[63:24]));
+          finish_step(responses);
+        end
+        STEP_MEM_READY: mem_mode = record[63:24] == 40'd0 ? MEM_HIGH : MEM_RANDOM;
+        default: fail($sformatf("%s step %0d has unknown kind %0d", stem, step_index,
+                                record[7:0]));
+      endcase
+    end
+    if (step_index == CASE_RECORDS)
+      fail($sformatf("%s has no END step", stim_file));
+    if (case_expect[expect_pointer] != '0)
+      fail($sformatf("%s has records past the last step", expect_file));
+    mem_mode = MEM_HIGH;
+    expect_mode = 1'b0;
+    $display("%s: %0d steps checked", stem, step_index);
+  endtask
+
+  task automatic load_expectations(int responses, int beats);
+    logic [703:0] record;
+    for (int i = 0; i < responses + beats; i++) begin
+      record = case_expect[expect_pointer];
+      expect_pointer++;
+      case (int'(record[7:0]))
+        RECORD_RESPONSE: expected_responses.push_back('{header: record[159:128],
+                                                       data: record[703:192]});
+        RECORD_BEAT: expected_beats.push_back('{header: record[191:128], data: record[703:192],
+                                               compare: record[127:64]});
+        default: fail($sformatf("step %0d: expected record %0d is not a response or beat",
+                                step_index, expect_pointer - 1));
+      endcase
+    end
+  endtask
+
+  // The same full WRITE, ids counting up from the template's
+  task automatic repeat_step(logic [703:0] record);
+    response_t template;
+    response_t expected;
+    logic [63:0] header;
+    template = expected_responses.pop_front();
+    for (int k = 0; k < int'(record[63:24]); k++) begin
+      header = record[191:128];
+      header[HDR_ID_MSB:HDR_ID_LSB] = header[HDR_ID_MSB:HDR_ID_LSB] + 16'(k);
+      expected = template;
+      expected.header[RSP_ID_MSB:RSP_ID_LSB] = header[HDR_ID_MSB:HDR_ID_LSB];
+      expected_responses.push_back(expected);
+      request_queue.push_back('{header: header, data: record[703:192], byte_en: record[127:64]});
+      finish_step(1);
+    end
+  endtask
+
+  task automatic release_fills(int count);
+    if (count > fill_held.size())
+      fail($sformatf("step %0d: %0d FILLs to release, %0d held", step_index, count,
+                     fill_held.size()));
+    repeat (count) begin
+      fill_t answer;
+      answer = fill_held.pop_front();
+      answer.ready = cycle;
+      fill_queue.push_back(answer);
+    end
+  endtask
+
+  // A step ends when its outputs are in and every credit is back. One that
+  // expects no response waits a while longer, so that a stray one is seen.
+  task automatic finish_step(int responses);
+    int deadline;
+    deadline = cycle + STEP_TIMEOUT;
+    while (expected_responses.size() != 0 || expected_beats.size() != 0
+           || request_queue.size() != 0 || fill_queue.size() != 0 || partial_first_valid
+           || req_credits != REQUEST_ENTRIES || fill_credits != FILL_ENTRIES) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("step %0d: %0d responses and %0d memory beats missing, credits %0d/%0d, after %0d cycles",
+                       step_index, expected_responses.size(), expected_beats.size(),
+                       req_credits, fill_credits, STEP_TIMEOUT));
+    end
+    if (responses == 0)
+      idle(24);
+    idle(2);
+  endtask
+
+  // OUTPUTS AGAINST THE EXPECTATIONS
+  task automatic check_expected_response(logic [31:0] header, logic [511:0] data);
+    int found;
+    found = -1;
+    foreach (expected_responses[i])
+      if (expected_responses[i].header[RSP_ID_MSB:RSP_ID_LSB] == header[RSP_ID_MSB:RSP_ID_LSB]) begin
+        found = i;
+        break;
+      end
+    if (found < 0)
+      fail($sformatf("step %0d: unexpected response %h", step_index, header));
+    if (header != expected_responses[found].header)
+      fail($sformatf("step %0d: response header %h, expected %h", step_index, header,
+                     expected_responses[found].header));
+    if (data != expected_responses[found].data)
+      fail($sformatf("step %0d: response %h data %h, expected %h", step_index, header, data,
+                     expected_responses[found].data));
+    expected_responses.delete(found);
+  endtask
+
+  task automatic check_expected_beat(logic [63:0] header, logic [511:0] data, bit mask_beat);
+    beat_t expected;
+    logic [63:0] wanted;
+    logic [511:0] compare;
+    if (expected_beats.size() == 0)
+      fail($sformatf("step %0d: unexpected memory-side beat %h", step_index, header));
+    expected = expected_beats.pop_front();
+    wanted = expected.header;
+    // The model counts epochs from zero, the slice from an arbitrary value.
+    if (!mask_beat && expected.header[2:0] == MEM_READ) begin
+      if (!epoch_offset_known) begin
+        epoch_offset_known = 1'b1;
+        epoch_offset = header[HDR_EPOCH_MSB:HDR_EPOCH_LSB]
+                       - expected.header[HDR_EPOCH_MSB:HDR_EPOCH_LSB];
+      end
+      wanted[HDR_EPOCH_MSB:HDR_EPOCH_LSB] = expected.header[HDR_EPOCH_MSB:HDR_EPOCH_LSB]
+                                            + epoch_offset;
+    end
+    if (header != wanted)
+      fail($sformatf("step %0d: memory-side header %h, expected %h", step_index, header,
+                     wanted));
+    compare = byte_mask(expected.compare);
+    if ((data & compare) != (expected.data & compare))
+      fail($sformatf("step %0d: memory-side beat %h data %h, expected %h", step_index, header,
+                     data, expected.data));
+  endtask

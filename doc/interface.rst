@@ -295,9 +295,10 @@ A data word with one error is corrected in the response and flagged
 
 A tag entry with one error is corrected, the corrected row is written back,
 and the request is looked up again. A tag entry with two errors is
-invalidated, the row is written back, the request is looked up again, and
-its response is flagged ``uncorrectable``. A dirty line lost in this way is
-not written back.
+invalidated, the row is written back, and the request or FILL that met it
+is looked up again. Its response is flagged ``uncorrectable``, the DATA of
+a FILL included, and a READ that then misses carries the flag to the DATA
+that its FILL returns. A dirty line lost in this way is not written back.
 
 Latency and throughput
 ----------------------

@@ -179,7 +179,9 @@
 
     if (entry.opcode inside {OP_READ, OP_WRITE})
       line_owner.delete(line_key(entry.domain, entry.address));
-    last_latency = int'(cycle - entry.sent - 1);
+    // Sent on the falling edge before edge 1, seen on the falling edge after
+    // the edge that drove rsp_valid, so the difference is that edge's number.
+    last_latency = int'(cycle - entry.sent);
     last_read_seen = entry.read_seen;
     last_response_cycle = cycle;
     last_response_id = id;

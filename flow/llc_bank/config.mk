@@ -1,0 +1,51 @@
+export DESIGN_NAME = llc_bank
+export DESIGN_NICKNAME = llc_bank
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BANK_FLOW_DIR = $(PROJECT_DIR)/flow/llc_bank
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/common/llc_pkg.sv \
+	$(filter-out %/llc_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/common/llc_*.sv)) \
+	$(wildcard $(PROJECT_DIR)/rtl/bank/*.sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/llc_bank_flow.sdc
+
+# MACROS
+BANK_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# The SRAMs have one typical view, which both corners read.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/floorplan_outline.tcl
+export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/floorplan_scan_pins.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macro_placement.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
+export LLC_FLOORPLAN_TCL = $(OBJECTS_DIR)/llc_bank_floorplan.tcl
+export LLC_CELL_GROWTH = 1.05
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.50
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

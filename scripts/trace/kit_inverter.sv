@@ -1,0 +1,7 @@
+// Behavioural model of the kit inverter that the clock mux instantiates.
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+  assign Y = ~A;
+endmodule

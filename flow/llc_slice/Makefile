@@ -1,0 +1,51 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+WORK_HOME ?= $(PROJECT_ROOT)/build/llc_slice
+
+# The platform sets DONT_USE_CELLS with a plain assignment, so the list must
+# come from the command line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# The flow runs from the project root, where the SDC finds its sourced files.
+ORFS = $(MAKE) -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/llc_slice/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+RESULTS = $(WORK_HOME)/results/asap7/llc_slice/base
+REPORTS = $(WORK_HOME)/reports/asap7/llc_slice/base
+BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/llc_bank/abstract
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: synth floorplan place clean report-placed picture
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Placed timing at the slow corner, congestion from a global route, and a
+# DEF for the picture.
+report-placed:
+	cd $(PROJECT_ROOT) && SLICE_ODB=$(RESULTS)/3_place.odb SLICE_MODE=func \
+		BANK_ABSTRACT=$(BANK_ABSTRACT) FLOW_HOME=$(FLOW_HOME) \
+		SLICE_DEF=$(RESULTS)/3_place.def \
+		SLICE_CONGESTION_REPORT=$(REPORTS)/3_place_congestion.rpt \
+		openroad -threads $(NUM_CORES) -exit flow/llc_slice/report_placed.tcl \
+		> $(REPORTS)/3_place_func.log 2>&1
+
+picture:
+	klayout -zz -r $(PROJECT_ROOT)/scripts/picture_slice.py -rd def=$(RESULTS)/3_place.def \
+		-rd lefs="$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(BANK_ABSTRACT)/llc_bank.lef" \
+		-rd out=$(REPORTS)/3_place.png
+
+clean:
+	$(ORFS) clean_all
+
+%:
+	$(ORFS) $@

@@ -1,0 +1,74 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = llc_slice
+export DESIGN_NICKNAME = llc_slice
+export PLATFORM        = asap7
+
+# BANK ABSTRACT
+export BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/llc_bank/abstract
+export ADDITIONAL_LEFS = $(BANK_ABSTRACT)/llc_bank.lef
+export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/llc_bank_slow.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export TOP_VERILOG_FILES ?= $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/llc_pkg.sv \
+                       $(filter-out %/llc_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/llc_*.sv)) \
+                       $(TOP_VERILOG_FILES)
+export SYNTH_BLACKBOXES = llc_bank
+export SLICE_SDC ?= $(PROJECT_ROOT)/constraints/llc_slice_flow.sdc
+export SDC_FILE = $(SLICE_SDC)
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/llc_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/llc_bank_fast.lib
+
+# FLOORPLAN
+# The 2.5:1 outline follows from the bank's size, four columns wide. The
+# core keeps four rows clear of the die edge for the edge pins' first vias.
+export SLICE_CHANNEL_UM = 10
+export SLICE_EDGE_MARGIN_Y_UM = 13
+ifneq ($(wildcard $(BANK_ABSTRACT)/llc_bank.lef),)
+  SLICE_OUTLINE := $(shell python3 $(PROJECT_ROOT)/scripts/floorplan_slice_outline.py \
+    $(BANK_ABSTRACT)/llc_bank.lef $(SLICE_CHANNEL_UM) $(SLICE_EDGE_MARGIN_Y_UM))
+  ifeq ($(words $(SLICE_OUTLINE)),9)
+    export DIE_AREA  = $(wordlist 1,4,$(SLICE_OUTLINE))
+    export CORE_AREA = $(wordlist 5,8,$(SLICE_OUTLINE))
+  else
+    $(error No slice outline from $(BANK_ABSTRACT)/llc_bank.lef)
+  endif
+endif
+export SLICE_KEEPOUT_UM = 25
+export SLICE_KEEPOUT_X_FRACTION = 0.30
+export FOOTPRINT_TCL  = $(PROJECT_ROOT)/scripts/floorplan_slice.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/scripts/pins_slice.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_slice_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# POWER GRID
+export PDN_TCL = $(PROJECT_ROOT)/scripts/pdn_slice.tcl
+export SLICE_M7_STRAP_WIDTH_UM = 0.544
+export SLICE_M7_STRAP_PITCH_UM = 10.8
+export SLICE_M7_STRAP_OFFSET_UM = 2.7
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export SLICE_CLOCK_MUX_PATTERN ?= *u_clock_mux*
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/place_slice_clock_root.tcl
+
+# SCAN
+# Chains are stitched by location once the cells have their global places.
+export SLICE_SYNC_PATTERN = *u_sync.*
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_slice_stitch.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS ?= 0

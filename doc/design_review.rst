@@ -73,7 +73,7 @@ covers each case.
      - Below 8 lanes, two decodes meet in L4.
      - medium
      - L0 spaces requests that read the data array two cycles apart.
-     - pipeline model, a 4-lane bench build
+     - every bench run, since the bank is built with 4 lanes
    * - DR-9
      - ``mem_ready`` cannot reach a bank in its cycle, and granted lines
        in flight have no room.
@@ -90,7 +90,7 @@ covers each case.
      - The top's own structure needs about 21,000 cells, not 16,000.
      - medium
      - The planned size is corrected from the first synthesis.
-     - first synthesis record in runs/
+     - runs/llc_slice_synth.rst (25,928 cells) and the plan's size table
    * - R2-1
      - A WRITEBACK sent with poison cannot come back poisoned, so a later
        miss installs corrupt data as good.

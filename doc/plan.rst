@@ -113,35 +113,60 @@ timing derates them by 10%.
 Sizes
 -----
 
-Cells are counted at the first synthesis of each level. The sheet's
-estimates are 27,000 cells per bank and 16,000 at the top. The top's
-structure alone (about 9,500 flops and the 10:1, 8:1 and 4:1 muxes of 512
-to 640 bits) comes to about 21,000 cells, so its planned size is corrected
-from its first synthesis. ``ECC_LANES`` is then set within 4 to 8 to come
-nearest the bank's estimate, and neither level is padded or cut.
+Cells are counted at the first synthesis of each level, with ``ECC_LANES``
+then set within 4 to 8 to come nearest the bank's estimate. Neither level
+is padded or cut.
 
-The bank's core follows from its areas at 52% utilization:
+=========================  ==========  =========  ==========================
+level                      sheet       planned    first synthesis
+=========================  ==========  =========  ==========================
+bank, 8 lanes              27,000                 103,151 cells
+bank, 4 lanes              27,000      54,000     101,823 cells, 15,441 flops
+bank, storage gated        27,000      54,000     67,387 cells, 15,444 flops
+top, banks aside           16,000      32,000     25,928 cells, 8,773 flops
+=========================  ==========  =========  ==========================
+
+The decode lanes cost about 330 cells each, so 4 lanes come nearest the
+sheet's estimate and the bank is built with 4. Storage, not decode, sets
+the bank's size: about 15,400 flops in entries, queues, set state and the
+pipeline's line registers, against the plan's 9,000. ASAP7 has no flop
+with an enable, so the storage loads through clock gates. The top's
+structure (the buffers and the 512-bit muxes) gives about 26,000 cells,
+above the plan's 21,000 and the sheet's 16,000. The records of these
+syntheses are in runs/.
+
+The bank's core follows from its areas at 52% utilization. With the
+synthesized 11,069 um2 of standard cells after placement (run
+``llc_bank_trial``, trial B) and 15,987 um2 of macros:
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{macros}}{0.52}
-            = \frac{4{,}700 + 15{,}987}{0.52} \approx 39{,}800\ \mu m^2
+            = \frac{11{,}069 + 15{,}987}{0.52} \approx 52{,}000\ \mu m^2
 
-which gives about 260 x 153 um. The standard-cell area is the estimate of
-the plan and is replaced by the synthesized figure, which moves the height
-and keeps the width that the slice's columns need.
+The floorplan script derives the outline from the synthesized area, with
+the scan flops' extra area and 5% for repair, and keeps the slice at 2.5:1.
+Trial B gave a bank of 295.5 x 182.5 um and a slice of about 1,222 x 491 um,
+against the plan's 260 x 153 um and 1,080 x 432 um, which assumed 4,700 um2
+of cells.
 
 Floorplan
 ---------
 
-The slice is a 2.5:1 rectangle of about 1,080 x 432 um. The banks stand in
-two rows of four, and the top's logic lies in a horizontal spine of about
-100 um at mid-height:
+The slice is a 2.5:1 rectangle. The banks stand in two rows of four, and
+the top's logic lies in a horizontal spine at mid-height. With a bank of
+width w and height h, channels of 10 um and a margin of 13 um top and
+bottom, the width sets the outline and the spine takes what the ratio
+leaves:
 
 .. math::
 
-   H = 2 \times 153 + 100 + 2 \times 13 = 432\ \mu m, \qquad
-   W = 2.5\,H = 1{,}080\ \mu m = 4 \times 260 + 3 \times 10 + 2 \times 5
+   W = 4w + 3 \times 10 + 2 \times 5, \qquad
+   H = W / 2.5, \qquad
+   S = H - 2h - 2 \times 13
+
+For trial B's bank (w = 295.5 um, h = 182.5 um) this gives about 1,222 x
+489 um with a spine of about 98 um, close to the plan's 100 um.
 
 - North banks are R0 with their request and response pins on their south
   edge. South banks are MX with them on their north edge, so every bank
@@ -150,8 +175,8 @@ two rows of four, and the top's logic lies in a horizontal spine of about
 - Channels between columns are 10 um, within the sheet's 12 um, and hold
   only clock, power and buffers.
 - The keep-out (25 x 25 um, blocked M1 to M7) sits in the spine at mid-
-  height, centred 324 um (30% of the width) from the west edge. The spine
-  leaves 37.5 um above and below it for the west column's buses.
+  height, centred 30% of the width from the west edge. The spine leaves
+  about 36 um above and below it for the west column's buses.
 - The hub (request registers and buffers, the final response and memory
   muxes, the output registers) sits at mid-width. Each column has an
   unregistered 2:1 pre-merge of its two banks in the spine.

@@ -32,6 +32,7 @@ TARGETS = {
         "supply_layer": "M6",
         "keepout": None,
         "far_row": ("fakeram_256x128", "fakeram_256x64"),
+        "utilization": True,
     },
     "llc_slice": {
         "pins": [("req_", {"north"}), ("rsp_", {"north"}), ("mem_", {"south"}),
@@ -43,12 +44,14 @@ TARGETS = {
         "supply_layer": "M7",
         "keepout": {"size": 25.0, "x_fraction": 0.30, "layers": ["M%d" % n for n in range(1, 8)]},
         "far_row": (),
+        "utilization": False,
     },
 }
 
 BUFFER_MASTERS = re.compile(r"^(BUF|HB\dx|INV)")
 SCAN_MASTERS = re.compile(r"^SDF")
 PLAIN_FLOPS = re.compile(r"^(DFF|DHL|DLL)")
+SRAM_PREFIXES = ("fakeram", "fakeregfile")
 
 
 class Report:
@@ -88,7 +91,7 @@ def edge_of(block, box):
 
 
 # UTILIZATION
-def check_utilization(block, report):
+def check_utilization(block, target, report):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
@@ -102,6 +105,9 @@ def check_utilization(block, report):
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100.0 * used / core_area
     report.result("placed", unplaced == 0, "%d instances unplaced" % unplaced)
+    if not target["utilization"]:
+        print("note utilization           %.1f%% of %.0f um2, no target at this level" % (utilization, core_area))
+        return
     report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                   "%.1f%% of %.0f um2 (target %.0f%% +- %.0f)"
                   % (utilization, core_area, UTILIZATION, UTILIZATION_TOLERANCE))
@@ -183,6 +189,12 @@ def check_macros(block, target, report):
     rotated, cramped, unpaired, off_edge = [], [], [], []
     for inst in macros:
         name = inst.getName()
+        if not inst.getMaster().getName().startswith(SRAM_PREFIXES):
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+                cramped.append(name + " not fixed")
+            if inst.getOrient() not in ("R0", "MY", "MX", "R180"):
+                rotated.append("%s %s" % (name, inst.getOrient()))
+            continue
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
             cramped.append(name + " not fixed")
         if inst.getOrient() not in ("R0", "MY", "MX", "R180"):
@@ -223,6 +235,43 @@ def check_macros(block, target, report):
                       % (len(unpaired), " ".join(unpaired[:4])))
         report.result("macro far edge", not off_edge, "%d data or check macros off the far edge %s"
                       % (len(off_edge), " ".join(off_edge[:4])))
+
+
+# MACRO LEGALITY
+def check_macro_legality(block, report):
+    die = block.getDieArea()
+    grid = block.getDataBase().getTech().getManufacturingGrid()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    faults = []
+    for index, inst in enumerate(macros):
+        box = inst.getBBox()
+        x, y = inst.getOrigin()
+        if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax():
+            faults.append(inst.getName() + " outside the die")
+        if grid > 0 and (x % grid or y % grid):
+            faults.append(inst.getName() + " off the manufacturing grid")
+        for other in macros[index + 1:]:
+            other_box = other.getBBox()
+            if (box.xMin() < other_box.xMax() and other_box.xMin() < box.xMax()
+                    and box.yMin() < other_box.yMax() and other_box.yMin() < box.yMax()):
+                faults.append("%s overlaps %s" % (inst.getName(), other.getName()))
+    report.result("macro legality", bool(macros) and not faults,
+                  "%d macros, %d faults %s" % (len(macros), len(faults), "; ".join(faults[:4])))
+
+
+# SUPPLIES
+def check_supplies(block, report):
+    open_pins = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                open_pins.append("%s/%s" % (inst.getName(), iterm.getMTerm().getName()))
+    report.result("supply pins", not open_pins,
+                  "%d supply pins on no supply net %s" % (len(open_pins), " ".join(open_pins[:4])))
 
 
 # SCAN CHAINS
@@ -347,10 +396,12 @@ def main():
         sys.exit("check_floorplan: %s holds %s, not %s" % (path, block.getName(), design))
 
     report = Report()
-    check_utilization(block, report)
+    check_utilization(block, target, report)
     check_keepout(block, target, report)
     check_pins(block, target, report)
     check_macros(block, target, report)
+    check_macro_legality(block, report)
+    check_supplies(block, report)
     check_chains(block, target, report)
     check_layers(block, target, settings, report)
 

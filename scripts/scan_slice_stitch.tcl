@@ -61,3 +61,7 @@ proc slice_scan_order {chains max_length sync_pattern} {
 # 36 chains of at most 300 flops, none of them entering a bank.
 set order [slice_scan_order 36 300 $::env(SLICE_SYNC_PATTERN)]
 llc_scan_stitch $order
+
+# SUPPLIES
+# Timing-driven placement adds buffers with their supply pins open.
+global_connect

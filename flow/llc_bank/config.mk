@@ -44,7 +44,19 @@ export LLC_CELL_GROWTH = 1.05
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/global_place_connect.tcl
 export PLACE_DENSITY = 0.50
+
+# CLOCK TREE
+# Timing repair waits for the hooks: the SRAM clock pins join the register
+# tree first, and the SDC is read again to move the port budgets onto it.
+export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_detach_macros.tcl
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_repair.tcl
+export LLC_FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export LLC_SLVT_PERCENT = 32
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -76,6 +76,27 @@ error and then missed, when its FILL arrives. A fill entry is freed in its
 L2 and its line is taken into L3 at the following edge, which is before the
 hub can refill the entry.
 
+The request bus reaches the entries without a register, as the interface
+specifies, and the bank's share of the cycle behind the pins is about 377 ps
+at SS. The entries therefore keep the bus to shallow logic:
+
+* The free entry is the lowest one whose valid bit is clear, decoded from
+  the registered valid bits. An entry loads when ``req_valid``, the request
+  class of the opcode and its free bit are all set, which is one AND behind
+  the bus and feeds the clock-gate enables directly.
+* The opcode classes are taken from single bits of the encoding. The
+  request class (READ, WRITE, CFG_READ) is ``~(op[1] | op[2] & op[0])``.
+* Each line byte takes the merge line when its entry is being merged and
+  the bus otherwise. The select is the registered L5 merge, not the
+  allocation, because an entry under merge is valid and cannot be allocated
+  in the same cycle.
+* A dropped packet and a FILL that frees a waiting entry never meet, so the
+  bus adds at most one request credit. That bit selects between two counts
+  of owed credits that are formed before the bus arrives.
+
+The FILL's id and domain compare against the waiting entries stays on the
+bus. It ends in a few flops and in the credit select above.
+
 L0 picks one class of candidate, in order of priority:
 
 1. the older waiting fill;
@@ -289,7 +310,7 @@ cells per stored bit. We hold wide storage by clock gating through
 
 * Every byte of a request entry's line has its own gate. It loads on
   arrival, or on a merge when its byte enable is clear, so the merge needs no
-  hold mux. The header fields and byte enables of an entry share one gate,
+  hold mux. Its 2:1 data select is driven by the merge. The header fields and byte enables of an entry share one gate,
   and each fill entry has one gate.
 * The L2 line, for the data array and the memory-side slots, and the FILL
   line taken into L3 are selected inside ``llc_bank_entries``, next to the

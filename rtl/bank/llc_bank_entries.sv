@@ -95,21 +95,27 @@ module llc_bank_entries (
   logic [1:0][511:0] fill_data;
 
   // DECODE
+  // The request bus arrives late in the cycle, so the opcode classes are
+  // taken from single bits of the encoding (READ 0, WRITE 1, FILL 2,
+  // CFG_READ 4) rather than from full compares.
   logic [2:0] opcode;
+  logic       request_opcode;              // READ, WRITE or CFG_READ
+  logic       fill_opcode;
   logic       take_fill;
-  logic       take_request;
   logic       drop;
 
   assign opcode = req_header[HDR_OPCODE_LSB +: 3];
-  assign take_fill = req_valid & (opcode == OP_FILL);
-  assign take_request = req_valid & ((opcode == OP_READ) | (opcode == OP_WRITE) | (opcode == OP_CFG_READ));
-  assign drop = req_valid & ~take_fill & ~take_request;
+  assign request_opcode = ~(opcode[1] | (opcode[2] & opcode[0]));
+  assign fill_opcode = ~opcode[2] & opcode[1] & ~opcode[0];
+  assign take_fill = req_valid & fill_opcode;
+  assign drop = req_valid & ~request_opcode & ~fill_opcode;
 
   // REQUEST STATE
   logic [3:0]      valid;
   logic [3:0]      busy;
   logic [3:0]      replayed;
   logic [3:0][3:0] older;                  // older[i][j]: entry i arrived before entry j
+  logic [3:0]      first_free;             // lowest free entry
   logic [3:0]      allocate;
   logic [3:0]      free;
   logic [3:0]      waiting;
@@ -117,16 +123,16 @@ module llc_bank_entries (
 
   assign idle = ~(|valid);
 
-  always_comb begin
-    allocate = 4'd0;
-    for (int entry = 3; entry >= 0; entry--) begin
-      if (!valid[entry]) begin
-        allocate = 4'd1 << entry;
-      end
-    end
-    if (!take_request) begin
-      allocate = 4'd0;
-    end
+  // ALLOCATION
+  // The free entry is chosen from the registered valid bits alone, so an
+  // entry's load enable is one AND behind the bus.
+  assign first_free[0] = ~valid[0];
+  assign first_free[1] = ~valid[1] & valid[0];
+  assign first_free[2] = ~valid[2] & valid[1] & valid[0];
+  assign first_free[3] = ~valid[3] & valid[2] & valid[1] & valid[0];
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_allocate
+    assign allocate[entry] = req_valid & request_opcode & first_free[entry];
   end
 
   assign free = (outcome_request & outcome_done & ~outcome_wait_fill) ? (4'd1 << outcome_request_index) : 4'd0;
@@ -258,7 +264,9 @@ module llc_bank_entries (
 
     // Line bytes
     // A byte loads on arrival, or on a merge when its enable is clear. Every
-    // byte has its own gate because a per-bit hold mux costs more.
+    // byte has its own gate because a per-bit hold mux costs more. The data
+    // select follows the registered merge, not the allocation, because an
+    // entry under merge is valid and is never allocated in the same cycle.
     logic [511:0] data;
 
     for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_byte
@@ -272,7 +280,7 @@ module llc_bank_entries (
       );
 
       always_ff @(posedge byte_clk) begin
-        data[byte_index*8 +: 8] <= allocate[entry] ? req_data[byte_index*8 +: 8] : merge_line[byte_index*8 +: 8];
+        data[byte_index*8 +: 8] <= merge_here ? merge_line[byte_index*8 +: 8] : req_data[byte_index*8 +: 8];
       end
     end
 
@@ -356,7 +364,8 @@ module llc_bank_entries (
   logic [1:0] fill_allocate;
   logic [1:0] fill_ready;
 
-  assign fill_allocate = take_fill ? (~fill_entry_valid[0] ? 2'b01 : (~fill_entry_valid[1] ? 2'b10 : 2'b00)) : 2'b00;
+  assign fill_allocate[0] = take_fill & ~fill_entry_valid[0];
+  assign fill_allocate[1] = take_fill & fill_entry_valid[0] & ~fill_entry_valid[1];
   assign fill_ready = fill_entry_valid & ~fill_busy;
   assign fill_valid = |fill_ready;
   assign fill_index = fill_ready[1] & (~fill_ready[0] | fill_first);
@@ -434,11 +443,18 @@ module llc_bank_entries (
 
   // CREDITS
   // A dropped packet and a freed entry can meet in one cycle, so request
-  // credits owed are counted and returned one per cycle.
+  // credits owed are counted and returned one per cycle. A drop and a FILL
+  // that frees a waiting entry exclude each other, so the bus adds at most
+  // one credit. That credit only selects between two counts formed before
+  // the bus arrives.
   logic [2:0] owed;
-  logic [2:0] owed_total;
+  logic [2:0] owed_base;                   // owed plus an entry freed in L2
+  logic [2:0] owed_base_returned;
+  logic       bus_credit;
 
-  assign owed_total = owed + 3'(drop) + 3'(|free) + 3'(|fill_match);
+  assign owed_base = owed + 3'(|free);
+  assign owed_base_returned = owed_base - 3'(owed_base != 3'd0);
+  assign bus_credit = drop | (|fill_match);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -446,8 +462,8 @@ module llc_bank_entries (
       req_credit <= 1'b0;
       req_fill_credit <= 1'b0;
     end else begin
-      owed <= owed_total - 3'(owed_total != 3'd0);
-      req_credit <= owed_total != 3'd0;
+      owed <= bus_credit ? owed_base : owed_base_returned;
+      req_credit <= bus_credit | (owed_base != 3'd0);
       req_fill_credit <= outcome_fill & ~outcome_replay;
     end
   end

@@ -24,3 +24,20 @@ bank-place:
 bank-clean:
 	rm -rf $(PROJECT_DIR)/build/llc_bank/logs $(PROJECT_DIR)/build/llc_bank/objects \
 		$(PROJECT_DIR)/build/llc_bank/reports $(PROJECT_DIR)/build/llc_bank/results
+
+# CLOCK TREE AND VIEWS
+BANK_VIEWS_ODB ?= $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base/4_cts.odb
+BANK_VIEWS_DIR ?= $(PROJECT_DIR)/build/llc_bank/abstract
+
+.PHONY: bank-cts bank-views
+bank-cts:
+	$(BANK_FLOW) cts
+
+# One openroad session for each corner.
+bank-views:
+	mkdir -p $(BANK_VIEWS_DIR)
+	cd $(PROJECT_DIR) && for corner in slow fast typical; do \
+		LLC_VIEW_CORNER=$$corner LLC_VIEW_ODB=$(BANK_VIEWS_ODB) LLC_VIEW_DIR=$(BANK_VIEWS_DIR) \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/llc_bank/write_views.tcl \
+		> $(BANK_VIEWS_DIR)/write_views_$$corner.log 2>&1 || exit 1; \
+	done

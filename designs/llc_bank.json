@@ -35,12 +35,14 @@
     "plusargs": [
       "+test=directed",
       "+test=errors",
+      "+test=sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backpressure",
       "+test=reset",
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=stream"
     ]
   },
   "spec": "doc/interface.rst",

@@ -393,6 +393,203 @@ def errors(revision):
     seq.auto_fills()
     hit(seq.read(0, x), memory_initial(0, x))
     check(reserved_way(seq.read(0, address(0xE72, 10, 6))) == 1, "invalidated way reused")
+
+    # TAG SINGLE ERROR IN EVERY BANK AND WAY
+    for bank in range(8):
+        for way in range(8):
+            domain = 0 if way < 4 else 1
+            line = address(0xF200 + way, 50, bank)
+            seq.config(SELECT_INJECT, inject(INJECT_TAG_SINGLE, bank))
+            check(not beats(seq.write(domain, line, pattern(0xF200 + 8 * bank + way))),
+                  "allocation into an invalid way")
+            entry = seq.slice.banks[bank].entries[50][way]
+            check(entry.fault == 1 and entry.tag == line >> 9, "fault in the allocated way")
+            rsp = response(seq.read(domain, line))
+            check(not rsp.corrected and not rsp.uncorrectable, "tag single error is silent")
+            hit(seq.read(domain, line), pattern(0xF200 + 8 * bank + way))
+        for domain, way in ((0, 0), (1, 4)):
+            events = seq.read(domain, address(0xF210 + domain, 50, bank))
+            check(reserved_way(events) == way, "oldest corrected way is the victim")
+            check(writebacks(events) == [(domain, address(0xF200 + way, 50, bank), 0)],
+                  "corrected entry kept its dirty bit")
+
+    # TAG DOUBLE ERROR IN EVERY BANK
+    for bank in range(8):
+        v = address(0xF300, 51, bank)
+        u = address(0xF301, 51, bank)
+        seq.write(1, v, pattern(0xF300 + bank))
+        seq.config(SELECT_INJECT, inject(INJECT_TAG_DOUBLE, bank))
+        seq.write(1, u, pattern(0xF308 + bank))
+        events = seq.read(1, v)
+        hit(events, pattern(0xF300 + bank))
+        check(response(events).uncorrectable, "double tag error flags the lookup")
+        events = seq.read(1, u)
+        check(reserved_way(events) == 5 and response(events).data == memory_initial(1, u),
+              "invalidated way is the next victim")
+
+    # POISONED PARTIAL WRITES IN EVERY REQUEST ENTRY
+    # Four partial writes go to one bank back to back, so that they take
+    # every request entry, with poisoned and clean lines in turn.
+    for bank in range(8):
+        poisoned = [address(0xF400 + i, 40 + i, bank) for i in range(4)]
+        clean = [address(0xF410 + i, 44 + i, bank) for i in range(4)]
+        stored = {}
+        for i, line in enumerate(poisoned):
+            seq.config(SELECT_INJECT, inject(INJECT_DATA_DOUBLE, bank, 2 * i))
+            seq.write(0, line, pattern(0xF400 + 8 * bank + i))
+            stored[line] = flip(pattern(0xF400 + 8 * bank + i), 2 * i, 3)
+        for i, line in enumerate(clean):
+            seq.write(0, line, pattern(0xF410 + 8 * bank + i))
+            stored[line] = pattern(0xF410 + 8 * bank + i)
+        bad = set(poisoned)
+        rounds = (
+            [(poisoned[0], 1), (clean[1], 1), (poisoned[2], 1), (clean[3], 1)],
+            [(clean[0], 2), (poisoned[1], 2), (clean[2], 2), (poisoned[3], 2)],
+            [(poisoned[0], 3), (poisoned[1], 4), (poisoned[2], 3), (poisoned[3], 4)],
+        )
+        for number, writes in enumerate(rounds):
+            requests = []
+            for line, kind in writes:
+                i = (poisoned + clean).index(line) % 4
+                word = 2 * i
+                enables = {1: 0xFF << (8 * (word + 1)), 2: 0x0F << (8 * word) | 0xF0 << 56,
+                           3: 0x3C << (8 * word), 4: 0xFF << (8 * word)}[kind]
+                value = pattern(0xF480 + 16 * bank + 4 * number + i)
+                requests.append((seq.write_header(0, line), value, enables))
+                stored[line] = merge(stored[line], value, enables)
+                if kind == 4:
+                    bad.discard(line)
+            found = seq.batch(requests)
+            for (line, _), events in zip(writes, found):
+                check(not beats(events), "partial write hit")
+                check(response(events).uncorrectable == (line in bad), "poison of the ACK")
+        found = seq.batch([(seq.read_header(0, line), 0, 0) for line in poisoned + clean])
+        for line, events in zip(poisoned + clean, found):
+            rsp = response(events)
+            check(rsp.data == stored[line] and rsp.uncorrectable == (line in bad),
+                  "merged line and its poison")
+    seq.end()
+    return seq
+
+
+# SWEEP RUN
+# Every set of every bank, requests sent in batches with one program step of
+# many sets in each, so that work on one set always lies between the steps of
+# another set of the same bank.
+
+def sweep_places():
+    return [(bank, set_index) for set_index in range(64) for bank in range(8)]
+
+
+def sweep_groups(places, size):
+    """Batches of the given size, each with distinct banks where size is 8."""
+    if size == 8:
+        return [[(bank, set_index) for bank in range(8)] for set_index in range(64)]
+    return [[(bank, set_index) for bank in range(8) for set_index in (group, group + 32)]
+            for group in range(32)]
+
+
+def sweep_round(seq, size, make, timed=False):
+    found = {}
+    for group in sweep_groups(None, size):
+        requests = [make(bank, set_index) for bank, set_index in group]
+        for place, events in zip(group, seq.batch(requests, timed)):
+            found[place] = events
+    return found
+
+
+def sweep(revision):
+    seq = Sequence(revision)
+
+    def line(tag, bank, set_index):
+        return address(0x1000 + tag, set_index, bank)
+
+    def data(tag, bank, set_index):
+        return pattern(0x10000 | tag << 12 | bank << 6 | set_index)
+
+    def turn(bank, set_index):
+        return (set_index + bank + (set_index >> 5)) % 4
+
+    def full(tag, domain=0):
+        return lambda b, s: (seq.write_header(domain, line(tag, b, s)), data(tag, b, s),
+                             FULL_ENABLES)
+
+    def read(tag, domain=0):
+        return lambda b, s: (seq.read_header(domain, line(tag, b, s)), 0, 0)
+
+    def counter(way_of):
+        return lambda b, s: (seq.counter_header(line(0, b, s), way_of(b, s)), 0, 0)
+
+    half = 0x00FF00FF00FF00FF
+
+    # FILLS, WRITES, HITS AND VICTIMS
+    for tag in range(4):
+        ways = {}
+        if tag == 2:
+            found = sweep_round(seq, 16, read(2))
+            for events in found.values():
+                check(reserved_way(events) == 2, "third invalid way")
+        else:
+            found = sweep_round(seq, 16, full(tag))
+            for events in found.values():
+                check(not beats(events), "allocation into an invalid way")
+    found = sweep_round(seq, 16, read(0x100, 1))
+    check(all(reserved_way(events) == 4 for events in found.values()), "domain 1 way 4")
+    sweep_round(seq, 16, lambda b, s: read(turn(b, s))(b, s))
+    sweep_round(seq, 16, lambda b, s: (seq.write_header(0, line((turn(b, s) + 1) % 4, b, s)),
+                                        data(0x80, b, s), half))
+    found = sweep_round(seq, 16, read(4))
+    for (bank, set_index), events in found.items():
+        victim = (2, 0, 0, 1)[turn(bank, set_index)]
+        check(reserved_way(events) == victim, "oldest way of the set")
+        dirty = [] if victim == 2 else [(0, line(victim, bank, set_index), 0)]
+        check(writebacks(events) == dirty, "dirty victim written back")
+    found = sweep_round(seq, 16, counter(lambda b, s: (turn(b, s) + 1) % 4))
+    check(all(response(events).data == 2 for events in found.values()), "write counters")
+    found = sweep_round(seq, 16, counter(lambda b, s: (2, 0, 0, 1)[turn(b, s)]))
+    check(all(response(events).data in (1, 2) for events in found.values()), "victim counter")
+
+    # STALE SETS
+    seq.guide(0, 0x3C)
+    seq.guide(1, 0xC3)
+    found = sweep_round(seq, 16, read(3))
+    for events in found.values():
+        check(len(responses(events)) == 1 and all(f[0] == 0 for f in writebacks(events))
+              and not reads(events), "first touch cleans and hits")
+    found = sweep_round(seq, 8, read(3), timed=True)
+    check(all(not beats(events) for events in found.values()), "second touch hits")
+    resident = {}
+    for bank, set_index in sweep_places():
+        entries = seq.slice.banks[bank].entries[set_index]
+        check(not entries[0].valid and not entries[1].valid and not entries[4].valid,
+              "ways outside the guides invalidated")
+    found = sweep_round(seq, 16, lambda b, s: read(1 if (2, 0, 0, 1)[turn(b, s)] == 0 else 0)(b, s))
+    check(all(reserved_way(events) == 4 for events in found.values()), "cleaned way reused")
+    found = sweep_round(seq, 16, read(0x100, 1))
+    check(all(reserved_way(events) == 0 for events in found.values()), "domain 1 way 0")
+    found = sweep_round(seq, 8, read(0x100, 1), timed=True)
+    check(all(not beats(events) for events in found.values()), "third touch hits")
+    seq.guide(0, 0x0F)
+    seq.guide(1, 0xF0)
+
+    # RESET VALUES
+    seq.reset()
+    found = sweep_round(seq, 16, counter(lambda b, s: (turn(b, s) + 1) % 4))
+    check(all(response(events).data == 0 for events in found.values()), "counters cleared")
+    found = sweep_round(seq, 16, read(3))
+    check(all(reserved_way(events) == 0 for events in found.values()), "tags cleared")
+    found = sweep_round(seq, 16, read(0x100, 1))
+    check(all(reserved_way(events) == 4 for events in found.values()), "guide 1 reset")
+    found = sweep_round(seq, 8, read(3), timed=True)
+    check(all(not beats(events) for events in found.values()), "hit after the reset")
+    for tag, way in ((5, 1), (6, 2), (7, 3), (8, 0)):
+        found = sweep_round(seq, 16, full(tag))
+        for (bank, set_index), events in found.items():
+            check(writebacks(events) == [], "clean victims")
+            check(seq.slice.banks[bank].entries[set_index][way].tag == line(tag, 0, 0) >> 9,
+                  "invalid ways in order, then the oldest")
+    found = sweep_round(seq, 16, counter(lambda b, s: 0))
+    check(all(response(events).data == 2 for events in found.values()), "way 0 counter")
     seq.end()
     return seq
 
@@ -421,7 +618,7 @@ def write_case(seq, stem, folder):
             else:
                 expect.append(format(record(2, 0, event.compare, event.header,
                                             event.data), "x"))
-    check(len(stim) - 1 <= 4096 and len(expect) - 1 <= 4096, "case over the bench's arrays")
+    check(len(stim) - 1 <= 32768 and len(expect) - 1 <= 32768, "case over the bench's arrays")
     (folder / f"{stem}_stim.hex").write_text("\n".join(stim) + "\n")
     (folder / f"{stem}_expect.hex").write_text("\n".join(expect) + "\n")
     return [f"{stem}_stim.hex", f"{stem}_expect.hex"]
@@ -432,6 +629,7 @@ def generate(folder, revision):
     names = []
     names += write_case(directed(revision), "directed", folder)
     names += write_case(errors(revision), "errors", folder)
+    names += write_case(sweep(revision), "sweep", folder)
     return names
 
 

@@ -7,6 +7,7 @@ WAYS = 8
 WORDS = 8
 EPOCHS = 16
 COUNTER_MAX = 255
+HIT_LATENCY = 10                # READ hit with no contention, 4 decode lanes
 WORD_MASK = (1 << 64) - 1
 LINE_MASK = (1 << 512) - 1
 FULL_ENABLES = (1 << 64) - 1
@@ -574,6 +575,8 @@ STEP_RELEASE_FILLS = 5
 STEP_END = 6
 STEP_REPEAT = 7
 STEP_MEM_READY = 8
+STEP_BATCH = 9
+STEP_ITEM = 10
 
 MEM_READY_HIGH = 0
 MEM_READY_RANDOM = 1
@@ -621,11 +624,61 @@ class Sequence:
                     served += self._serve(self.slice.fill(*answer))
         return served
 
+    def _plain_lookup(self, header):
+        bank = self.slice.banks[bank_of(header.address)]
+        set_index = set_of(header.address)
+        return (header.opcode == READ and bank.fresh[set_index]
+                and not any(entry.fault for entry in bank.entries[set_index]))
+
+    def _latency(self, plain, events):
+        hit = (plain and len(events) == 1 and isinstance(events[0], Response)
+               and events[0].kind == DATA)
+        return HIT_LATENCY if hit else 0
+
     def request(self, header, data=0, byte_enables=0, note=""):
+        plain = self._plain_lookup(header)
         events = self._serve(self.slice.request(header, data, byte_enables))
-        self.steps.append(Step(STEP_REQUEST, 0, header.pack(), data, byte_enables,
-                               events, note))
+        self.steps.append(Step(STEP_REQUEST, self._latency(plain, events), header.pack(),
+                               data, byte_enables, events, note))
         return events
+
+    def read_header(self, domain, address):
+        return Header(READ, domain, address, self._id())
+
+    def write_header(self, domain, address):
+        return Header(WRITE, domain, address, self._id())
+
+    def counter_header(self, address, way):
+        return Header(CFG_READ, 0, address, self._id(), way)
+
+    def batch(self, requests, timed=False, note=""):
+        """Requests sent back to back. Each looks up a set of its own and none
+        arms or configures anything, so their outcome does not depend on the
+        order in which the slice takes them. With timed, every READ that hits
+        a fresh set is held to the hit latency, so the requests must then go
+        to different banks."""
+        if self.hold:
+            raise ValueError("a batch needs FILLs answered at once")
+        places = [(bank_of(h.address), set_of(h.address)) for h, _, _ in requests]
+        if len(set(places)) != len(places):
+            raise ValueError("two requests of a batch meet in one set")
+        if timed and len({bank for bank, _ in places}) != len(places):
+            raise ValueError("a timed batch sends one request to each bank")
+        if any(h.opcode not in (READ, WRITE, CFG_READ) for h, _, _ in requests):
+            raise ValueError("a batch holds READ, WRITE and CFG_READ only")
+        if any(bank.armed is not None for bank in self.slice.banks):
+            raise ValueError("a batch with a bank armed depends on order")
+        items = []
+        found = []
+        for header, data, byte_enables in requests:
+            plain = timed and self._plain_lookup(header)
+            events = self._serve(self.slice.request(header, data, byte_enables))
+            items.append(Step(STEP_ITEM, self._latency(plain, events), header.pack(), data,
+                              byte_enables))
+            found.append(events)
+        self.steps.append(Step(STEP_BATCH, len(items), events=sum(found, []), note=note))
+        self.steps.extend(items)
+        return found
 
     def read(self, domain, address, note=""):
         return self.request(Header(READ, domain, address, self._id()), note=note)

@@ -104,6 +104,45 @@ class Operations(unittest.TestCase):
             Slice("C0")
 
 
+class Batches(unittest.TestCase):
+    def requests(self, seq, order):
+        made = {
+            "read": (seq.read_header(0, line_address(5, 1, 2)), 0, 0),
+            "write": (seq.write_header(1, line_address(6, 2, 2)), 77, FULL_ENABLES),
+            "partial": (seq.write_header(0, line_address(7, 3, 2)), 5, 0xF0),
+            "counter": (seq.counter_header(line_address(0, 4, 2), 0), 0, 0),
+        }
+        return [made[name] for name in order]
+
+    def test_outcome_does_not_depend_on_order(self):
+        names = ["read", "write", "partial", "counter"]
+        outcomes = []
+        for order in (names, names[::-1]):
+            seq = Sequence()
+            seq.write(0, line_address(7, 3, 2), 1)
+            found = seq.batch(self.requests(seq, order))
+            outcomes.append({name: [type(e).__name__ for e in events]
+                             for name, events in zip(order, found)})
+        self.assertEqual(outcomes[0], outcomes[1])
+
+    def test_one_set_twice_is_refused(self):
+        seq = Sequence()
+        requests = [(seq.read_header(0, line_address(1, 9, 0)), 0, 0),
+                    (seq.read_header(1, line_address(2, 9, 0)), 0, 0)]
+        with self.assertRaises(ValueError):
+            seq.batch(requests)
+
+    def test_second_touch_of_a_fresh_set_is_timed(self):
+        seq = Sequence()
+        seq.read(0, line_address(3, 5, 1))
+        seq.read(0, line_address(3, 5, 1))
+        self.assertEqual([step.argument for step in seq.steps], [0, 10])
+        seq.guide(0, 0x0F)
+        seq.read(0, line_address(3, 5, 1))
+        seq.read(0, line_address(3, 5, 1))
+        self.assertEqual([step.argument for step in seq.steps[-2:]], [0, 10])
+
+
 class Cases(unittest.TestCase):
     def test_committed_cases_are_current(self):
         generator = Path(__file__).resolve().parent / "gen_cases.py"

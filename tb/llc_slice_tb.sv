@@ -99,18 +99,22 @@ module llc_slice_tb;
     wait_active();
     case (test)
       "directed": watchdog_cycles = 40000;
-      "errors": watchdog_cycles = 10000;
+      "errors": watchdog_cycles = 40000;
+      "sweep": watchdog_cycles = 60000;
       "random": watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 30000;
       "reset": watchdog_cycles = 30000;
       "workload": watchdog_cycles = 20000;
       "latency": watchdog_cycles = 4000;
+      "stream": watchdog_cycles = 20000;
       default: fail($sformatf("unknown run '%s'", test));
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     case (test)
       "directed": run_case("directed");
       "errors": run_case("errors");
+      "sweep": run_case("sweep");
+      "stream": run_stream();
       "random": run_random(6000);
       "backpressure": run_backpressure();
       "reset": run_reset();

@@ -11,14 +11,21 @@
   localparam int STEP_END = 6;
   localparam int STEP_REPEAT = 7;
   localparam int STEP_MEM_READY = 8;
+  localparam int STEP_BATCH = 9;
+  localparam int STEP_ITEM = 10;
   localparam int RECORD_RESPONSE = 1;
   localparam int RECORD_BEAT = 2;
-  localparam int CASE_RECORDS = 4096;
+  localparam int CASE_RECORDS = 32768;
   localparam int STEP_TIMEOUT = 5000;
 
   logic [703:0] case_stim [CASE_RECORDS];
   logic [703:0] case_expect [CASE_RECORDS];
   int expect_pointer;
+  bit batch_mode;                 // memory-side beats of a batch come in any order
+  beat_t batch_mask;              // mask beat due after a WRITE_PARTIAL of a batch
+  int timed_latency [int];        // by id: hit latency that the response must show
+  int timed_sent [int];
+  int timed_checked;
 
   task automatic run_case(string stem);
     string stim_file;
@@ -40,6 +47,8 @@
     expect_mode = 1'b1;
     injection_expected = 1'b1;
     expect_pointer = 0;
+    batch_mode = 1'b0;
+    timed_checked = 0;
     for (step_index = 0; step_index < CASE_RECORDS; step_index++) begin
       record = case_stim[step_index];
       if (int'(record[7:0]) == STEP_END)
@@ -48,9 +57,21 @@
       load_expectations(responses, int'(record[23:16]));
       case (int'(record[7:0]))
         STEP_REQUEST: begin
-          request_queue.push_back('{header: record[191:128], data: record[703:192],
-                                    byte_en: record[127:64]});
+          queue_item(record);
           finish_step(responses);
+        end
+        STEP_BATCH: begin
+          int count;
+          count = int'(record[63:24]);
+          for (int k = 0; k < count; k++) begin
+            step_index++;
+            if (int'(case_stim[step_index][7:0]) != STEP_ITEM)
+              fail($sformatf("%s step %0d is not an item of its batch", stem, step_index));
+            queue_item(case_stim[step_index]);
+          end
+          batch_mode = 1'b1;
+          finish_step(responses);
+          batch_mode = 1'b0;
         end
         STEP_REPEAT: repeat_step(record);
         STEP_RESET: do_reset(int'(record[63:24]));
@@ -71,7 +92,20 @@
       fail($sformatf("%s has records past the last step", expect_file));
     mem_mode = MEM_HIGH;
     expect_mode = 1'b0;
-    $display("%s: %0d steps checked", stem, step_index);
+    if (timed_latency.size() != 0)
+      fail($sformatf("%s: %0d timed READs not answered", stem, timed_latency.size()));
+    $display("%s: %0d steps checked, %0d hit latencies", stem, step_index, timed_checked);
+  endtask
+
+  // A request whose argument is non-zero must be answered that many cycles
+  // after it is sent.
+  task automatic queue_item(logic [703:0] record);
+    int id;
+    id = int'(record[128 + HDR_ID_MSB -: 16]);
+    if (record[63:24] != '0)
+      timed_latency[id] = int'(record[63:24]);
+    request_queue.push_back('{header: record[191:128], data: record[703:192],
+                              byte_en: record[127:64]});
   endtask
 
   task automatic load_expectations(int responses, int beats);
@@ -156,15 +190,68 @@
       fail($sformatf("step %0d: response %h data %h, expected %h", step_index, header, data,
                      expected_responses[found].data));
     expected_responses.delete(found);
+    check_timed(int'(header[RSP_ID_MSB:RSP_ID_LSB]));
   endtask
+
+  task automatic check_timed(int id);
+    int latency;
+    if (!timed_latency.exists(id))
+      return;
+    if (!timed_sent.exists(id))
+      fail($sformatf("step %0d: response for id %0d before its request was sent", step_index,
+                     id));
+    latency = cycle - timed_sent[id];
+    if (latency != timed_latency[id])
+      fail($sformatf("step %0d: READ hit id %0d answered after %0d cycles, expected %0d",
+                     step_index, id, latency, timed_latency[id]));
+    timed_latency.delete(id);
+    timed_sent.delete(id);
+    timed_checked++;
+  endtask
+
+  // The expected beat that a batch's beat stands for: the first one of its
+  // header, skipping the mask beat of every WRITE_PARTIAL.
+  function automatic int batch_beat(logic [63:0] header);
+    for (int i = 0; i < expected_beats.size(); i++) begin
+      logic [63:0] wanted;
+      wanted = expected_beats[i].header;
+      if (wanted[2:0] == MEM_READ) begin
+        if (!epoch_offset_known)
+          wanted[HDR_EPOCH_MSB:HDR_EPOCH_LSB] = header[HDR_EPOCH_MSB:HDR_EPOCH_LSB];
+        else
+          wanted[HDR_EPOCH_MSB:HDR_EPOCH_LSB] = wanted[HDR_EPOCH_MSB:HDR_EPOCH_LSB]
+                                                + epoch_offset;
+      end
+      if (wanted == header)
+        return i;
+      if (expected_beats[i].header[2:0] == MEM_WRITE_PARTIAL)
+        i++;
+    end
+    return -1;
+  endfunction
 
   task automatic check_expected_beat(logic [63:0] header, logic [511:0] data, bit mask_beat);
     beat_t expected;
     logic [63:0] wanted;
     logic [511:0] compare;
-    if (expected_beats.size() == 0)
-      fail($sformatf("step %0d: unexpected memory-side beat %h", step_index, header));
-    expected = expected_beats.pop_front();
+    if (batch_mode && mask_beat) begin
+      expected = batch_mask;
+    end else if (batch_mode) begin
+      int found;
+      found = batch_beat(header);
+      if (found < 0)
+        fail($sformatf("step %0d: unexpected memory-side beat %h", step_index, header));
+      expected = expected_beats[found];
+      if (expected.header[2:0] == MEM_WRITE_PARTIAL) begin
+        batch_mask = expected_beats[found + 1];
+        expected_beats.delete(found + 1);
+      end
+      expected_beats.delete(found);
+    end else begin
+      if (expected_beats.size() == 0)
+        fail($sformatf("step %0d: unexpected memory-side beat %h", step_index, header));
+      expected = expected_beats.pop_front();
+    end
     wanted = expected.header;
     // The model counts epochs from zero, the slice from an arbitrary value.
     if (!mask_beat && expected.header[2:0] == MEM_READ) begin

@@ -132,6 +132,8 @@
       give = 1'b0;
     if (rsp_mode == RSP_SLOW && cycle % rsp_slow_period != 0)
       give = 1'b0;
+    if (rsp_mode == RSP_BURST && cycle % rsp_burst_period >= rsp_burst_length)
+      give = 1'b0;
     rsp_credit = give;
     if (give) begin
       rsp_announce--;

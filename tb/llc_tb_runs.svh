@@ -482,3 +482,85 @@
       fail($sformatf("READ hit latency other than %0d cycles in %0d banks, worst %0d",
                      HIT_LATENCY, wrong, worst));
   endtask
+
+  // STREAM RUN
+  localparam int STREAM_LINES = 24;
+  localparam int STREAM_WINDOW = 200;
+
+  function automatic logic [33:0] stream_address(int bank, int index);
+    return pool_address(40 + index % 8, index / 8, bank);
+  endfunction
+
+  task automatic stream_reads(int bank, int count);
+    int index;
+    logic [33:0] address;
+    index = 0;
+    for (int sent = 0; sent < count; sent++) begin
+      address = stream_address(bank, index);
+      while (request_queue.size() >= 4 || line_busy(1'b0, address))
+        @(posedge clk);
+      void'(issue(OP_READ, 1'b0, address));
+      index = (index + 1) % STREAM_LINES;
+    end
+  endtask
+
+  task automatic run_stream();
+    int responses_before;
+    int credits_before;
+
+    mem_mode = MEM_HIGH;
+    rsp_mode = RSP_FREE;
+    fill_delay_min = 2;
+    fill_delay_max = 6;
+    for (int bank = 0; bank < 8; bank++)
+      for (int index = 0; index < STREAM_LINES; index++) begin
+        keep_queue(4);
+        void'(issue(OP_READ, 1'b0, stream_address(bank, index)));
+      end
+    wait_idle(10000, "stream warm-up");
+
+    // ONE BANK AT FULL RATE
+    for (int bank = 0; bank < 8; bank++) begin
+      window_cycles = 0;
+      window_lines = 0;
+      fork
+        stream_reads(bank, STREAM_WINDOW);
+        begin
+          idle(40);
+          window_on = 1'b1;
+          idle(STREAM_WINDOW);
+          window_on = 1'b0;
+        end
+      join
+      wait_idle(2000, "single-bank stream");
+      $display("bank %0d stream: %0d lines in %0d cycles", bank, window_lines, window_cycles);
+      if (2 * window_lines < window_cycles - 2)
+        fail($sformatf("bank %0d returned %0d lines in %0d cycles of READ hits, one every other cycle expected",
+                       bank, window_lines, window_cycles));
+    end
+
+    // RESPONSE CREDITS WITHHELD, THEN RETURNED IN BURSTS
+    for (int bank = 0; bank < 8; bank++) begin
+      credits_before = rsp_slice_credits;
+      responses_before = responses_total;
+      rsp_mode = RSP_HELD;
+      fork
+        stream_reads(bank, 48);
+        begin
+          idle(150);
+          if (responses_total - responses_before != credits_before)
+            fail($sformatf("bank %0d: %0d responses sent on %0d credits while credits were withheld",
+                           bank, responses_total - responses_before, credits_before));
+          rsp_mode = bank % 2 == 0 ? RSP_BURST : RSP_FREE;
+          idle(60);
+          rsp_mode = RSP_HELD;
+          idle(60);
+          rsp_mode = RSP_BURST;
+        end
+      join
+      wait_idle(4000, "stream on returned credits");
+      rsp_mode = RSP_FREE;
+      idle(20);
+    end
+    check_credits_home("stream");
+  endtask

@@ -67,9 +67,12 @@
 
   task automatic note_sent(logic [63:0] header);
     int id;
-    if (expect_mode)
-      return;
     id = int'(header[HDR_ID_MSB:HDR_ID_LSB]);
+    if (expect_mode) begin
+      if (timed_latency.exists(id))
+        timed_sent[id] = cycle;
+      return;
+    end
     if (outstanding.exists(id) && outstanding[id].sent < 0)
       outstanding[id].sent = cycle;
   endtask

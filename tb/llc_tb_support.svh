@@ -51,6 +51,7 @@
   localparam int RSP_RANDOM = 1;
   localparam int RSP_HELD = 2;
   localparam int RSP_SLOW = 3;
+  localparam int RSP_BURST = 4;
 
   localparam int REQUEST_ENTRIES = 4;
   localparam int FILL_ENTRIES = 4;
@@ -83,6 +84,8 @@
   int rsp_slice_credits;          // credits the slice holds
   int rsp_drain [$];
   int rsp_slow_period;
+  int rsp_burst_period;           // credits flow in the first cycles of each period
+  int rsp_burst_length;
 
   int mem_mode;
   int mem_percent;
@@ -252,6 +255,8 @@
     rsp_announce = 0;
     rsp_slice_credits = 0;
     rsp_slow_period = 9;
+    rsp_burst_period = 32;
+    rsp_burst_length = 6;
     mem_mode = MEM_HIGH;
     mem_percent = 70;
     half_sent = 1'b0;

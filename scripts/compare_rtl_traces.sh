@@ -40,7 +40,7 @@ while read -r run; do
   if cmp -s "$build/reference/$name.trace" "$build/current/$name.trace"; then
     echo "PASS $run: $(wc -l < "$build/current/$name.trace") cycles identical"
   else
-    line=$(cmp "$build/reference/$name.trace" "$build/current/$name.trace" | sed -n 's/.* line \([0-9]*\).*/\1/p')
+    line=$(cmp "$build/reference/$name.trace" "$build/current/$name.trace" | sed -n 's/.* line \([0-9]*\).*/\1/p' || true)
     echo "FAIL $run: ports differ first in cycle ${line:-?}"
     status=1
   fi

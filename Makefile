@@ -7,19 +7,24 @@ include flow/orfs.mk
 BANK_RESULTS = build/llc_bank/results/asap7/llc_bank/base
 SLICE_RESULTS = build/llc_slice/results/asap7/llc_slice/base
 
-.PHONY: test bench-check early-check model trace-compare \
-	bank-gpl slice-place slice-synth
+.PHONY: test ci-function ci-flow model bank-gpl slice-place slice-synth
 
 # CI
-test: bench-check bank-gpl early-check
+# The functional checks and the flow run side by side: signoff takes 6
+# cores and the flow 8.
+test:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_slice
+	signoff run signoff/llc_bank.toml --only lock,design,bench -j 6 --out build/signoff/ci_bank
+
+ci-flow:
+	$(MAKE) bank-gpl NUM_CORES=8
 	$(PYTHON) scripts/check_floorplan.py --level llc_bank --odb $(BANK_RESULTS)/3_3_place_gp.odb
-
-bench-check:
-	signoff run signoff/llc_slice.toml --only lock,design,bench --out build/signoff/ci_slice_bench
-	signoff run signoff/llc_bank.toml --only lock,design,bench --out build/signoff/ci_bank_bench
-
-early-check: bank-gpl slice-synth
 	signoff run signoff/llc_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb
+	$(MAKE) bank-views NUM_CORES=8 BANK_VIEWS_ODB=$(abspath $(BANK_RESULTS))/3_3_place_gp.odb
+	$(MAKE) slice-synth
 	signoff run signoff/llc_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
 
 # FLOW

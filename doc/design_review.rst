@@ -32,7 +32,7 @@ covers each case.
      - high
      - Tag write buffer bypassed into L1 and L2, drained in a cycle
        without a lookup, read hits write no tag.
-     - pipeline model, ``random``, ``workload``
+     - pipeline model, ``random``, ``workload``, ``stream``
    * - DR-3
      - A partial write hit has no second data slot, a miss in the same
        set can take its way, and a double error outside the enables gets
@@ -55,7 +55,7 @@ covers each case.
      - high
      - ``req_active`` and ``mem_active``, credits restart from zero, a
        reset epoch in READ and FILL (4 bits, R2-4).
-     - ``reset``, message model
+     - ``reset``, ``sweep`` (reset values on every set), message model
    * - DR-6
      - A guide change with a miss outstanding leaves its reserved way
        pending for ever.
@@ -68,7 +68,8 @@ covers each case.
      - high
      - FIFO bypass, broadcast bus from the input register, notice from
        L3 with the grant scheduled ahead, L5 as the output register.
-     - ``latency``
+     - ``latency``, and every marked hit of ``directed``, ``errors`` and
+       ``sweep`` (10 cycles with 4 lanes)
    * - DR-8
      - Below 8 lanes, two decodes meet in L4.
      - medium

@@ -5,10 +5,11 @@ The top level of ``llc_slice`` is a hub at mid-width between the two rows of
 banks. It takes the request channel, steers each request or fill onto one
 bus shared by the eight banks, collects their responses and memory-side
 messages through two arbiters, and holds the configuration registers. The
-hub adds two registers to a hit: the input register and the response
-register. Everything between them is inside a bank, so the far banks'
-routes in the spine are unregistered and must fit the 65% of the period
-that the bank ports leave outside the bank.
+hub adds two registers to a hit: the bus register, loaded on the same edge
+as the input register, and the response register. Everything between them
+is inside a bank, so the far banks' routes in the spine start and end at
+registers and must fit the 65% of the period that the bank ports leave
+outside the bank.
 
 Units
 -----
@@ -20,24 +21,35 @@ module                     function
                            ``u_bank_7`` and the scan tie-offs
 ``llc_reset_control``      reset synchronizer, bank reset pipeline, port
                            activity and the reset epoch
-``llc_request_steer``      input register, opcode decode, request FIFO, bank
-                           bus, bank entry counts and credit return
-``llc_fill_buffer``        four fill entries, any of which may go next
+``llc_request_steer``      input register, opcode decode, bus decisions one
+                           cycle ahead, bus register, bank entry counts and
+                           credit return
+``llc_request_fifo``       request FIFO, with its head for the next cycle
+``llc_fill_buffer``        four fill entries, any of which may go next,
+                           chosen one cycle ahead
 ``llc_config_decoder``     way guides, error injection register, drain
 ``llc_response_arbiter``   round robin over the banks and the ACKs, line mux,
                            response register and response credits
 ``llc_memory_mux``         round robin over the banks' memory-side messages,
-                           bank and epoch insert, output FIFO
+                           bank and epoch insert
+``llc_notice_queue``       one bank's memory-side notices
+``llc_memory_output``      memory-side output FIFO and the head register
+                           that drives the ``mem_`` ports
+``llc_line_merge``         2:1 pre-merge of one column's two banks
+``llc_round_robin_pick``   round-robin pick from a given last pick, one
+                           AND-OR level from each request
 =========================  ==================================================
 
-The shared blocks ``llc_round_robin``, ``llc_fifo`` and ``llc_gated_fifo``
-are in the common RTL. The wide buffers (request FIFO, fill buffer and
-memory-side FIFO) write each entry through its own clock gate, whose test
-enable is ``scan_en``. A trial synthesis of the hub with the banks as black
+The hub's wide buffers (request FIFO, fill buffer and memory-side FIFO)
+write each entry through its own clock gate, whose test enable is
+``scan_en``. A trial synthesis of the hub with the banks as black
 boxes (Yosys and ABC on the typical ASAP7 libraries, not the flow) gave
 20,714 cells, 8,773 of them flip-flops and 12 clock gates. With a load mux
 on every stored bit instead of the gates, an earlier version gave 39,687
-cells.
+cells. The flow's synthesis (slow corner) gave 25,928 cells for that hub
+and 32,493 for the hub restructured for timing, with 8,773 and 10,004
+flip-flops. The memory-side head register, the bus register and the
+registered bus decisions make up the added flops.
 
 Clocks and reset
 ----------------
@@ -48,7 +60,9 @@ cell, so the wrapper instantiates an AO22 with its own select inverter.
 
 ``rst_n`` passes a two-stage synchronizer of plain flops. Its output
 resets the hub's port activity and release count directly, and reaches the
-banks through two more registers, the last of them one per bank. The hub's
+banks through two more registers, the last of them one per bank so that
+each can be placed at its bank's pin. These eight registers carry a keep
+attribute, because synthesis otherwise merges equal registers. The hub's
 own control registers are held in reset by ``run``, which is the
 synchronized reset and ``req_active`` together. The hub therefore ignores
 anything the banks send while they enter or leave reset, and it sees no
@@ -110,15 +124,35 @@ frees, so the requester can reuse it three cycles after it sent the
 transfer.
 
 One bus carries one transfer per cycle to all banks, with a valid for each
-bank. It is driven combinationally from the input register, the fill
-buffer or the request FIFO head, and fills have priority. The fill buffer
-offers any entry whose bank has a free fill entry, choosing round robin, so
-a bank that holds its fill entries stops no fill for another bank. The hub
-counts each bank's free entries, four for requests and two for fills, and
-sends only to a bank with room of the right kind. The count falls when a
+bank. Its source is the input register, the fill buffer or the request
+FIFO head, and fills have priority. The fill buffer offers any entry whose
+bank has a free fill entry, choosing round robin, so a bank that holds its
+fill entries stops no fill for another bank. The hub counts each bank's
+free entries, four for requests and two for fills, and sends only to a
+bank with room of the right kind. The count falls when a
 transfer is sent and rises on the bank's ``req_credit`` or
 ``req_fill_credit``. Requests leave the FIFO in order, so a head blocked on
 its bank's entries also holds the requests behind it.
+
+The bus and its eight valids leave registers. Every choice above is made
+one cycle ahead, from the request ports, the entries and counts as they
+will be after the edge, and the banks' credits, and the bus register is
+loaded with the transfer that the bus is to carry. A transfer that goes
+straight to the bus is therefore loaded from the ports on the same edge as
+the input register, so the bus carries it in the same cycle as before.
+The choice itself is registered beside the bus, and in the following cycle
+the FIFO, the fill buffer, the counts and the credit returns act on the
+registered choice. Two facts keep the look-ahead short:
+
+* A returned credit always leaves room, so a bank's room after the edge is
+  its credit, or else its count less what is sent now. The credits come
+  from the bank pins and are applied last.
+* ``llc_round_robin_pick`` blocks each request with a mask that depends
+  only on the last pick, so a late request bit passes a single AND-OR
+  level.
+
+The bus is zero when nothing is sent, as before, and a reset empties every
+source, so no transfer is chosen for the cycle after a reset edge.
 
 Configuration decoder
 ---------------------
@@ -161,12 +195,15 @@ arbiter uses the notice in the cycle it arrives, together with a count of
 each bank's notices not yet granted (up to 15), and picks round robin among
 the eight banks and the configuration decoder's ACK. A pick is made only
 while the hub holds a response credit, and it spends the credit at once.
+The notices arrive late in the cycle, so every count's possible next values
+are formed ahead and the notice and grant select among them at the
+register, and the credit count's two steps are selected by the grant.
 
 ==========  ==================================================================
 edge        hit, counted from the edge that samples ``req_valid``
 ==========  ==================================================================
-1           hub input register
-2           bank input entry, over the bus
+1           hub input register and bus register
+2           bank input entry
 3 to 4      bank L0 and L1
 5           bank L2, ``rsp_notice`` registered at the bank pin
 6           hub grant register (bank L3)
@@ -177,7 +214,13 @@ edge        hit, counted from the edge that samples ``req_valid``
 
 Two delay registers follow the grant, and on edge 9 the response register
 takes the header and line of the source granted three edges earlier,
-through a one-hot 9:1 mux. An ACK has a zero line. Because a slot is
+through a one-hot 9:1 mux. The mux is built as one 2:1 pre-merge per
+column (``llc_line_merge``, banks 2c and 2c+1, which share column c of the
+floorplan) and a 5:1 OR at the hub of the four columns and the ACK. The
+pre-merge sits in the spine between its two banks, so only four lines
+reach the hub. Synthesis keeps each pre-merge as a module of its own,
+because a flattened mux let ABC pair banks of different columns. An ACK
+has a zero line. Because a slot is
 reserved at the grant, the hub can return one line per cycle, also from a
 single bank. The banks' own ``rsp_valid`` and ``mem_valid`` are not used,
 since the grant schedule already says when each output register holds an
@@ -209,10 +252,18 @@ same cycle, so single beats can flow at one per cycle:
   moving now.
 
 At full rate a WRITE_PARTIAL therefore costs one idle cycle. ``mem_ready``
-reaches only hub registers in its cycle: the output FIFO's pointers and
-count, and the grant registers through the space check above.
-``mem_valid``, ``mem_header`` and ``mem_data`` are the FIFO head, and a
-beat stays offered until it moves.
+reaches only hub registers in its cycle: the output FIFO's pointers, count
+and head register, and the grant registers and notice queues through the
+space check above. Every one of them has its next value formed for
+``mem_ready`` high and low, and ``mem_ready`` selects at the register.
+
+``mem_valid``, ``mem_header`` and ``mem_data`` come from registers. A head
+register is loaded on every edge with the entry that the read pointer will
+address, or with the beat pushed into that entry, so it always equals the
+entry at the read pointer, also while the FIFO is empty. A valid register
+is loaded with whether the FIFO will hold a beat. A beat stays offered
+until it moves. The beats pass a 2:1 pre-merge per column, as on the
+response path, before the bank and epoch insert.
 
 A bank does not know its own number, so it leaves the bank field of every
 memory-side header open, and the epoch field of a READ. When a first beat

@@ -10,8 +10,11 @@ runs=$(python3 -c 'import json; print("\n".join(json.load(open("designs/llc_slic
 
 rm -rf "$build"
 mkdir -p "$build/reference" "$build/current"
-git archive "$reference" rtl tb | tar -x -C "$build/reference"
-cp -r rtl tb "$build/current/"
+# Both sides run the current testbench, so that the comparison covers it all.
+git archive "$reference" rtl | tar -x -C "$build/reference"
+cp -r rtl "$build/current/"
+cp -r tb "$build/reference/"
+cp -r tb "$build/current/"
 
 # BUILD BOTH SIDES
 for side in reference current; do

@@ -1,55 +1,34 @@
-// Fill buffer that sends any fill whose bank has a free fill entry.
+// Fill buffer that sends any fill whose bank has a free fill entry, chosen one cycle ahead.
 module llc_fill_buffer
   import llc_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic                 push,
-  input  logic [63:0]          push_header,
-  input  logic [LINE_BITS-1:0] push_data,
-  input  logic [BANKS-1:0]     bank_room,
-  output logic                 empty,
-  output logic                 send,
-  output logic [63:0]          send_header,
-  output logic [LINE_BITS-1:0] send_data
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  push,
+  input  logic [63:0]           push_header,
+  input  logic [LINE_BITS-1:0]  push_data,
+  input  logic [BANKS-1:0]      bank_room_next,   // room in each bank after the coming edge
+  output logic                  send,             // an entry is on the bus in this cycle
+  output logic                  empty_next,
+  output logic                  send_next,
+  output logic [63:0]           send_header_next,
+  output logic [LINE_BITS-1:0]  send_data_next
 );
 
   localparam int ENTRIES = 4;
+  localparam int BANK_BITS = $clog2(BANKS);
 
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0][63:0] entry_header;
   logic [ENTRIES-1:0][LINE_BITS-1:0] entry_data;
-  logic [ENTRIES-1:0] eligible;
-  logic [ENTRIES-1:0] pick;
+  logic [ENTRIES-1:0] picked;
+  logic [ENTRIES-1:0] last_pick;
   logic [ENTRIES-1:0] free_slot;
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] last_pick_next;
 
-  // SELECTION
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_eligible
-    assign eligible[entry] = valid[entry] & bank_room[entry_header[entry][HDR_BANK_MSB:HDR_BANK_LSB]];
-  end
-
-  llc_round_robin #(
-    .WIDTH (ENTRIES)
-  ) u_pick (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (eligible),
-    .advance (1'b1),
-    .pick    (pick)
-  );
-
-  assign empty = ~|valid;
-  assign send = |eligible;
-
-  always_comb begin
-    send_header = '0;
-    send_data = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      send_header |= pick[entry] ? entry_header[entry] : '0;
-      send_data |= pick[entry] ? entry_data[entry] : '0;
-    end
-  end
+  assign send = |picked;
 
   // STORAGE
   // A push takes the lowest free entry. The fill credits keep it from
@@ -77,12 +56,56 @@ module llc_fill_buffer
     assign entry_data[entry] = stored_data;
   end
 
+  assign valid_next = !rst_n ? '0 : (valid & ~picked) | (push ? free_slot : '0);
+  assign last_pick_next = !rst_n ? ENTRIES'(1) << (ENTRIES - 1) : (send ? picked : last_pick);
+  assign empty_next = ~|valid_next;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else begin
-      valid <= (valid & ~pick) | (push ? free_slot : '0);
+    valid <= valid_next;
+    last_pick <= last_pick_next;
+  end
+
+  // SELECTION FOR THE NEXT CYCLE
+  // The entry to send is chosen from the entries and the bank rooms as
+  // they will be after this edge, and registered with the bus. A fill
+  // pushed now can be chosen, so its data comes from the input register.
+  logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] eligible_next;
+  logic [ENTRIES-1:0] pick_next;
+  logic pick_written;
+
+  assign written = push ? free_slot : '0;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_next
+    logic [BANK_BITS-1:0] bank_next;
+
+    assign bank_next = written[entry] ? push_header[HDR_BANK_MSB:HDR_BANK_LSB]
+                                      : entry_header[entry][HDR_BANK_MSB:HDR_BANK_LSB];
+    assign eligible_next[entry] = valid_next[entry] & bank_room_next[bank_next];
+  end
+
+  llc_round_robin_pick #(
+    .WIDTH (ENTRIES)
+  ) u_pick (
+    .request   (eligible_next),
+    .last_pick (last_pick_next),
+    .pick      (pick_next)
+  );
+
+  assign send_next = |eligible_next;
+  assign pick_written = |(pick_next & written);
+
+  always_comb begin
+    send_header_next = pick_written ? push_header : '0;
+    send_data_next = pick_written ? push_data : '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      send_header_next |= pick_next[entry] & ~written[entry] ? entry_header[entry] : '0;
+      send_data_next |= pick_next[entry] & ~written[entry] ? entry_data[entry] : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    picked <= pick_next;
   end
 
 endmodule

@@ -32,27 +32,22 @@ module llc_memory_mux
   // never have more than eight messages waiting.
   logic [BANKS-1:0] waiting_empty;
   logic [BANKS-1:0] waiting_pair;
-  logic [BANKS-1:0] first_grant;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [BANKS-1:0] waiting_full;
-  logic [BANKS-1:0][3:0] waiting_count;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [BANKS-1:0] first_grant_ready;
+  logic [BANKS-1:0] first_grant_stalled;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_waiting
-    llc_fifo #(
-      .WIDTH (1),
+    llc_notice_queue #(
       .DEPTH (NOTICE_DEPTH)
     ) u_waiting (
-      .clk       (clk),
-      .rst_n     (run),
-      .push      (bank_notice[bank]),
-      .push_data (bank_notice_pair[bank]),
-      .pop       (first_grant[bank]),
-      .head      (waiting_pair[bank]),
-      .empty     (waiting_empty[bank]),
-      .full      (waiting_full[bank]),
-      .count     (waiting_count[bank])
+      .clk         (clk),
+      .rst_n       (run),
+      .push        (bank_notice[bank]),
+      .push_pair   (bank_notice_pair[bank]),
+      .pop_ready   (first_grant_ready[bank]),
+      .pop_stalled (first_grant_stalled[bank]),
+      .ready       (mem_ready),
+      .head_pair   (waiting_pair[bank]),
+      .empty       (waiting_empty[bank])
     );
   end
 
@@ -60,13 +55,15 @@ module llc_memory_mux
   // A granted beat reaches the output FIFO three edges after its grant
   // leaves the hub. Grants are made only against entries that are free
   // once those beats land. A pop in this cycle counts, so that the FIFO can
-  // sustain one beat per cycle.
+  // sustain one beat per cycle. The room is worked out for mem_ready high
+  // and low alike, and mem_ready picks one at the registers.
   logic output_empty;
   logic [2:0] output_count;
-  logic output_pop;
   logic [2:0] occupied;
-  logic room_single;
-  logic room_pair;
+  logic room_single_ready;
+  logic room_single_stalled;
+  logic room_pair_ready;
+  logic room_pair_stalled;
 
   logic [BANKS-1:0] grant;
   logic grant_second;
@@ -75,37 +72,41 @@ module llc_memory_mux
   logic [BANKS-1:0] slot_2;
   logic slot_2_second;
 
-  assign output_pop = ~output_empty & mem_ready;
   assign occupied = output_count + 3'(|grant) + 3'(|slot_1) + 3'(|slot_2);
-  assign room_single = occupied < 3'(OUTPUT_DEPTH) | output_pop;
-  assign room_pair = occupied < 3'(OUTPUT_DEPTH - 1) | (output_pop & occupied < 3'(OUTPUT_DEPTH));
+  assign room_single_stalled = occupied < 3'(OUTPUT_DEPTH);
+  assign room_single_ready = room_single_stalled | ~output_empty;
+  assign room_pair_stalled = occupied < 3'(OUTPUT_DEPTH - 1);
+  assign room_pair_ready = room_pair_stalled | (~output_empty & occupied < 3'(OUTPUT_DEPTH));
 
   // GRANT
   // The second beat of a WRITE_PARTIAL is granted in the cycle after the
   // first, to the same bank, on the space reserved with the first.
+  logic [BANKS-1:0] last_pick;
   logic [BANKS-1:0] pick;
   logic pick_pair;
   logic second_due;
+  logic grant_first_ready;
+  logic grant_first_stalled;
   logic grant_first;
-  logic [BANKS-1:0] grant_next;
 
-  llc_round_robin #(
+  llc_round_robin_pick #(
     .WIDTH (BANKS)
   ) u_pick (
-    .clk     (clk),
-    .rst_n   (run),
-    .request (~waiting_empty),
-    .advance (grant_first),
-    .pick    (pick)
+    .request   (~waiting_empty),
+    .last_pick (last_pick),
+    .pick      (pick)
   );
 
   assign pick_pair = |(pick & waiting_pair);
-  assign grant_first = ~second_due & (|pick) & (pick_pair ? room_pair : room_single);
-  assign first_grant = grant_first ? pick : '0;
-  assign grant_next = second_due ? grant : first_grant;
+  assign grant_first_ready = ~second_due & (|pick) & (pick_pair ? room_pair_ready : room_single_ready);
+  assign grant_first_stalled = ~second_due & (|pick) & (pick_pair ? room_pair_stalled : room_single_stalled);
+  assign first_grant_ready = grant_first_ready ? pick : '0;
+  assign first_grant_stalled = grant_first_stalled ? pick : '0;
+  assign grant_first = mem_ready ? grant_first_ready : grant_first_stalled;
 
   always_ff @(posedge clk) begin
     if (!run) begin
+      last_pick <= BANKS'(1) << (BANKS - 1);
       second_due <= 1'b0;
       grant <= '0;
       grant_second <= 1'b0;
@@ -114,8 +115,13 @@ module llc_memory_mux
       slot_2 <= '0;
       slot_2_second <= 1'b0;
     end else begin
+      if (grant_first) begin
+        last_pick <= pick;
+      end
       second_due <= grant_first & pick_pair;
-      grant <= grant_next;
+      if (!second_due) begin
+        grant <= grant_first ? pick : '0;
+      end
       grant_second <= second_due;
       slot_1 <= grant;
       slot_1_second <= grant_second;
@@ -125,6 +131,26 @@ module llc_memory_mux
   end
 
   assign bank_grant = grant;
+
+  // COLUMN PRE-MERGE
+  // Banks 2c and 2c+1 stand in column c, one in each row. Each column's
+  // pair is merged on its own, so that placement can put the merge in the
+  // spine between the two banks and only four lines reach the hub.
+  localparam int COLUMNS = BANKS / 2;
+
+  logic [COLUMNS-1:0][BEAT_BITS-1:0] column_beat;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    llc_line_merge #(
+      .WIDTH (BEAT_BITS)
+    ) u_merge (
+      .select_north (slot_2[2 * column]),
+      .line_north   ({bank_data[2 * column], bank_header[2 * column]}),
+      .select_south (slot_2[2 * column + 1]),
+      .line_south   ({bank_data[2 * column + 1], bank_header[2 * column + 1]}),
+      .line         (column_beat[column])
+    );
+  end
 
   // BEAT MUX, BANK AND EPOCH
   // A bank does not know its own number and leaves the bank field of every
@@ -139,9 +165,11 @@ module llc_memory_mux
     header_selected = '0;
     data_selected = '0;
     bank_selected = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      header_selected |= column_beat[column][63:0];
+      data_selected |= column_beat[column][BEAT_BITS-1:64];
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
-      header_selected |= slot_2[bank] ? bank_header[bank] : '0;
-      data_selected |= slot_2[bank] ? bank_data[bank] : '0;
       bank_selected |= slot_2[bank] ? BANK_BITS'(bank) : '0;
     end
   end
@@ -157,13 +185,7 @@ module llc_memory_mux
   end
 
   // OUTPUT FIFO
-  logic [BEAT_BITS-1:0] output_head;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic output_full;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  llc_gated_fifo #(
+  llc_memory_output #(
     .WIDTH (BEAT_BITS),
     .DEPTH (OUTPUT_DEPTH)
   ) u_output (
@@ -172,14 +194,11 @@ module llc_memory_mux
     .scan_en   (scan_en),
     .push      (|slot_2),
     .push_data ({data_selected, header_captured}),
-    .pop       (output_pop),
-    .head      (output_head),
+    .ready     (mem_ready),
+    .valid     (mem_valid),
+    .head      ({mem_data, mem_header}),
     .empty     (output_empty),
-    .full      (output_full),
     .count     (output_count)
   );
-
-  assign mem_valid = ~output_empty;
-  assign {mem_data, mem_header} = output_head;
 
 endmodule

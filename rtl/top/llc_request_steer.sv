@@ -1,4 +1,4 @@
-// Request channel input, opcode decode, buffering and steering onto the bank bus.
+// Request channel input, opcode decode, buffering and steering onto the registered bank bus.
 module llc_request_steer
   import llc_pkg::*;
 (
@@ -6,6 +6,7 @@ module llc_request_steer
   input  logic                   run,
   input  logic                   scan_en,
   input  logic [EPOCH_BITS-1:0]  epoch,
+  input  logic [EPOCH_BITS-1:0]  epoch_next,
 
   // REQUEST CHANNEL
   input  logic                   req_valid,
@@ -58,7 +59,6 @@ module llc_request_steer
 
   // OPCODE DECODE
   logic [2:0] in_opcode;
-  logic [BANK_BITS-1:0] in_bank;
   logic in_epoch_current;
   logic in_fill;
   logic in_stale_fill;
@@ -67,7 +67,6 @@ module llc_request_steer
   logic in_reserved;
 
   assign in_opcode = in_header[HDR_OPCODE_LSB +: 3];
-  assign in_bank = in_header[HDR_BANK_MSB:HDR_BANK_LSB];
   assign in_epoch_current = in_header[HDR_EPOCH_MSB:HDR_EPOCH_LSB] == epoch;
   assign in_fill = in_valid & (in_opcode == OP_FILL) & in_epoch_current;
   assign in_stale_fill = in_valid & (in_opcode == OP_FILL) & ~in_epoch_current;
@@ -75,124 +74,180 @@ module llc_request_steer
   assign in_cfg_write = in_valid & (in_opcode == OP_CFG_WRITE);
   assign in_reserved = in_valid & (in_opcode > OP_CFG_READ);
 
-  // BANK ENTRY COUNTS
-  logic [BANKS-1:0][2:0] request_free;
-  logic [BANKS-1:0][1:0] fill_free;
-  logic [BANKS-1:0] request_room;
-  logic [BANKS-1:0] fill_room;
+  // BUS DECISIONS
+  // Every choice about the bus is made one cycle ahead and registered with
+  // the bus itself, so that in this cycle the buffers and counts only
+  // follow the registered choice.
+  logic fill_bypass;                // the input register's fill is on the bus
+  logic request_bypass;             // the input register's request is on the bus
+  logic fifo_send;                  // the request FIFO head is on the bus
+  logic fill_buffer_send;           // a fill buffer entry is on the bus
   logic [BANKS-1:0] request_sent;
   logic [BANKS-1:0] fill_sent;
 
+  // BANK ENTRY COUNTS
+  // A returned credit always leaves room in its bank, so the room after
+  // this edge is the credit or the count less what is sent now. The
+  // credits come from the banks' pins and are applied last.
+  logic [BANKS-1:0][2:0] request_free;
+  logic [BANKS-1:0][1:0] fill_free;
+  logic [BANKS-1:0] request_room_next;
+  logic [BANKS-1:0] fill_room_next;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_count
-    assign request_room[bank] = request_free[bank] != '0;
-    assign fill_room[bank] = fill_free[bank] != '0;
+    logic [2:0] request_left;
+    logic [1:0] fill_left;
+
+    assign request_left = request_free[bank] - 3'(request_sent[bank]);
+    assign fill_left = fill_free[bank] - 2'(fill_sent[bank]);
+    assign request_room_next[bank] = bank_req_credit[bank] ? request_left != 3'd7 : request_left != '0;
+    assign fill_room_next[bank] = bank_fill_credit[bank] ? fill_left != 2'd3 : fill_left != '0;
 
     always_ff @(posedge clk) begin
       if (!run) begin
         request_free[bank] <= 3'(BANK_REQUEST_ENTRIES);
         fill_free[bank] <= 2'(BANK_FILL_ENTRIES);
       end else begin
-        request_free[bank] <= request_free[bank] + 3'(bank_req_credit[bank]) - 3'(request_sent[bank]);
-        fill_free[bank] <= fill_free[bank] + 2'(bank_fill_credit[bank]) - 2'(fill_sent[bank]);
+        request_free[bank] <= request_left + 3'(bank_req_credit[bank]);
+        fill_free[bank] <= fill_left + 2'(bank_fill_credit[bank]);
       end
     end
   end
 
-  // FILL BUFFER
-  logic fill_buffer_empty;
-  logic fill_buffer_send;
-  logic [63:0] fill_buffer_header;
-  logic [LINE_BITS-1:0] fill_buffer_data;
-  logic fill_bypass;
+  // INPUT FOR THE NEXT CYCLE
+  logic in_valid_next;
+  logic [2:0] in_opcode_next;
+  logic [BANK_BITS-1:0] in_bank_next;
+  logic in_fill_next;
+  logic in_request_next;
 
-  assign fill_bypass = in_fill & fill_buffer_empty & fill_room[in_bank];
+  assign in_valid_next = run & req_valid;
+  assign in_opcode_next = req_header[HDR_OPCODE_LSB +: 3];
+  assign in_bank_next = req_header[HDR_BANK_MSB:HDR_BANK_LSB];
+  assign in_fill_next = in_valid_next & (in_opcode_next == OP_FILL)
+                      & (req_header[HDR_EPOCH_MSB:HDR_EPOCH_LSB] == epoch_next);
+  assign in_request_next = in_valid_next
+                         & (in_opcode_next == OP_READ | in_opcode_next == OP_WRITE | in_opcode_next == OP_CFG_READ);
+
+  // FILL BUFFER
+  logic fill_buffer_empty_next;
+  logic fill_buffer_send_next;
+  logic [63:0] fill_buffer_header_next;
+  logic [LINE_BITS-1:0] fill_buffer_data_next;
 
   llc_fill_buffer u_fill_buffer (
-    .clk         (clk),
-    .rst_n       (run),
-    .scan_en     (scan_en),
-    .push        (in_fill & ~fill_bypass),
-    .push_header (in_header),
-    .push_data   (in_data),
-    .bank_room   (fill_room),
-    .empty       (fill_buffer_empty),
-    .send        (fill_buffer_send),
-    .send_header (fill_buffer_header),
-    .send_data   (fill_buffer_data)
+    .clk              (clk),
+    .rst_n            (run),
+    .scan_en          (scan_en),
+    .push             (in_fill & ~fill_bypass),
+    .push_header      (in_header),
+    .push_data        (in_data),
+    .bank_room_next   (fill_room_next),
+    .send             (fill_buffer_send),
+    .empty_next       (fill_buffer_empty_next),
+    .send_next        (fill_buffer_send_next),
+    .send_header_next (fill_buffer_header_next),
+    .send_data_next   (fill_buffer_data_next)
   );
 
   // REQUEST FIFO
   logic fifo_empty;
   logic fifo_push;
   logic fifo_pop;
-  logic fifo_send;
   logic [ENTRY_BITS-1:0] fifo_head;
   logic [63:0] head_header;
+  logic fifo_empty_next;
+  logic [ENTRY_BITS-1:0] fifo_head_next;
+  logic [63:0] head_header_next;
+  logic [LINE_BITS-1:0] head_data_next;
+  logic [63:0] head_byte_en_next;
+  logic [BANK_BITS-1:0] head_bank_next;
+  logic head_cfg_write_next;
+
+  // Only the configuration path reads the current head.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [LINE_BITS-1:0] head_data;
   logic [63:0] head_byte_en;
-  logic [BANK_BITS-1:0] head_bank;
-  logic head_cfg_write;
-  logic request_bypass;
-  logic fill_on_bus;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic fifo_full;
-  logic [2:0] fifo_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign {head_byte_en, head_data, head_header} = fifo_head;
-  assign head_bank = head_header[HDR_BANK_MSB:HDR_BANK_LSB];
-  assign head_cfg_write = head_header[HDR_OPCODE_LSB +: 3] == OP_CFG_WRITE;
-
-  // Fills take the bus first. A request goes straight from the input
-  // register only while the FIFO is empty, to keep requests in order.
-  assign fill_on_bus = fill_bypass | fill_buffer_send;
-  assign fifo_send = ~fifo_empty & ~head_cfg_write & ~fill_on_bus & request_room[head_bank];
-  assign request_bypass = in_request & fifo_empty & ~fill_on_bus & request_room[in_bank];
   assign fifo_push = (in_request & ~request_bypass) | in_cfg_write;
   assign fifo_pop = fifo_send | cfg_write_done;
 
-  llc_gated_fifo #(
+  llc_request_fifo #(
     .WIDTH (ENTRY_BITS),
     .DEPTH (HUB_CREDITS)
   ) u_request_fifo (
-    .clk       (clk),
-    .rst_n     (run),
-    .scan_en   (scan_en),
-    .push      (fifo_push),
-    .push_data ({in_byte_en, in_data, in_header}),
-    .pop       (fifo_pop),
-    .head      (fifo_head),
-    .empty     (fifo_empty),
-    .full      (fifo_full),
-    .count     (fifo_count)
+    .clk        (clk),
+    .rst_n      (run),
+    .scan_en    (scan_en),
+    .push       (fifo_push),
+    .push_data  ({in_byte_en, in_data, in_header}),
+    .pop        (fifo_pop),
+    .head       (fifo_head),
+    .empty      (fifo_empty),
+    .head_next  (fifo_head_next),
+    .empty_next (fifo_empty_next)
   );
 
-  assign cfg_write_valid = ~fifo_empty & head_cfg_write;
+  assign {head_byte_en, head_data, head_header} = fifo_head;
+  assign {head_byte_en_next, head_data_next, head_header_next} = fifo_head_next;
+  assign head_bank_next = head_header_next[HDR_BANK_MSB:HDR_BANK_LSB];
+  assign head_cfg_write_next = head_header_next[HDR_OPCODE_LSB +: 3] == OP_CFG_WRITE;
+
+  assign cfg_write_valid = ~fifo_empty & (head_header[HDR_OPCODE_LSB +: 3] == OP_CFG_WRITE);
   assign cfg_write_header = head_header;
   assign cfg_write_value = head_data[INJECT_BITS-1:0];
 
+  // DECISIONS FOR THE NEXT CYCLE
+  // Fills take the bus first. A request goes straight from the input
+  // register only while the FIFO is empty, to keep requests in order. A
+  // reset leaves every source empty, so nothing is chosen after it.
+  logic fill_bypass_next;
+  logic request_bypass_next;
+  logic fifo_send_next;
+  logic fill_on_bus_next;
+  logic from_input_next;
+  logic [BANK_BITS-1:0] fill_buffer_bank_next;
+  logic [BANKS-1:0] request_sent_next;
+  logic [BANKS-1:0] fill_sent_next;
+
+  assign fill_buffer_bank_next = fill_buffer_header_next[HDR_BANK_MSB:HDR_BANK_LSB];
+  assign fill_bypass_next = in_fill_next & fill_buffer_empty_next & fill_room_next[in_bank_next];
+  assign fill_on_bus_next = fill_bypass_next | fill_buffer_send_next;
+  assign fifo_send_next = ~fifo_empty_next & ~head_cfg_write_next & ~fill_on_bus_next
+                        & request_room_next[head_bank_next];
+  assign request_bypass_next = in_request_next & fifo_empty_next & ~fill_on_bus_next
+                             & request_room_next[in_bank_next];
+  assign from_input_next = fill_bypass_next | request_bypass_next;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_sent_next
+    assign fill_sent_next[bank] = (fill_bypass_next & in_bank_next == BANK_BITS'(bank))
+                                | (fill_buffer_send_next & fill_buffer_bank_next == BANK_BITS'(bank));
+    assign request_sent_next[bank] = (request_bypass_next & in_bank_next == BANK_BITS'(bank))
+                                   | (fifo_send_next & head_bank_next == BANK_BITS'(bank));
+  end
+
+  always_ff @(posedge clk) begin
+    fill_bypass <= fill_bypass_next;
+    request_bypass <= request_bypass_next;
+    fifo_send <= fifo_send_next;
+    request_sent <= request_sent_next;
+    fill_sent <= fill_sent_next;
+    bus_valid <= request_sent_next | fill_sent_next;
+  end
+
   // BANK BUS
-  logic from_input;
-
-  assign from_input = fill_bypass | request_bypass;
-
-  // The three sources never drive the bus in the same cycle.
-  assign bus_header = ({64{from_input}} & in_header)
-                    | ({64{fill_buffer_send}} & fill_buffer_header)
-                    | ({64{fifo_send}} & head_header);
-  assign bus_data = ({LINE_BITS{from_input}} & in_data)
-                  | ({LINE_BITS{fill_buffer_send}} & fill_buffer_data)
-                  | ({LINE_BITS{fifo_send}} & head_data);
-  assign bus_byte_en = ({64{from_input}} & in_byte_en)
-                     | ({64{fifo_send}} & head_byte_en);
-
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bus_valid
-    assign fill_sent[bank] = (fill_bypass & in_bank == BANK_BITS'(bank))
-                           | (fill_buffer_send & fill_buffer_header[HDR_BANK_MSB:HDR_BANK_LSB] == BANK_BITS'(bank));
-    assign request_sent[bank] = (request_bypass & in_bank == BANK_BITS'(bank))
-                              | (fifo_send & head_bank == BANK_BITS'(bank));
-    assign bus_valid[bank] = fill_sent[bank] | request_sent[bank];
+  // The bus leaves registers. The three sources never drive it in the
+  // same cycle, and it is zero when none does.
+  always_ff @(posedge clk) begin
+    bus_header <= ({64{from_input_next}} & req_header)
+                | ({64{fill_buffer_send_next}} & fill_buffer_header_next)
+                | ({64{fifo_send_next}} & head_header_next);
+    bus_data <= ({LINE_BITS{from_input_next}} & req_data)
+              | ({LINE_BITS{fill_buffer_send_next}} & fill_buffer_data_next)
+              | ({LINE_BITS{fifo_send_next}} & head_data_next);
+    bus_byte_en <= ({64{from_input_next}} & req_byte_en)
+                 | ({64{fifo_send_next}} & head_byte_en_next);
   end
 
   // CREDIT RETURN

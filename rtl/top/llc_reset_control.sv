@@ -8,7 +8,8 @@ module llc_reset_control
   output logic                  run,
   output logic                  active,
   output logic [BANKS-1:0]      bank_rst_n,
-  output logic [EPOCH_BITS-1:0] epoch
+  output logic [EPOCH_BITS-1:0] epoch,
+  output logic [EPOCH_BITS-1:0] epoch_next    // value after the coming edge
 );
 
   // SYNCHRONIZER
@@ -22,12 +23,19 @@ module llc_reset_control
 
   // BANK RESET PIPELINE
   // One register per bank at the end, so that each copy can be placed at its
-  // bank's reset pin.
+  // bank's reset pin. The keep attribute stops synthesis from merging the
+  // eight equal registers into one.
   logic bank_stage_n;
 
   always_ff @(posedge clk) begin
     bank_stage_n <= rst_sync_n;
-    bank_rst_n <= {BANKS{bank_stage_n}};
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n[bank] <= bank_stage_n;
+    end
   end
 
   // RELEASE COUNT
@@ -66,10 +74,10 @@ module llc_reset_control
   // RESET EPOCH
   // Kept through reset on purpose. It steps in the first cycle after the
   // synchronized reset ends.
+  assign epoch_next = rst_sync_n && !bank_stage_n ? epoch + 1'b1 : epoch;
+
   always_ff @(posedge clk) begin
-    if (rst_sync_n && !bank_stage_n) begin
-      epoch <= epoch + 1'b1;
-    end
+    epoch <= epoch_next;
   end
 
 endmodule

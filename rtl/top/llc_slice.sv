@@ -51,6 +51,7 @@ module llc_slice
   logic [BANKS-1:0] bank_rst_n;
   logic [BANKS-1:0] bank_ready;
   logic [EPOCH_BITS-1:0] epoch;
+  logic [EPOCH_BITS-1:0] epoch_next;
 
   llc_reset_control u_reset_control (
     .clk        (core_clk),
@@ -59,7 +60,8 @@ module llc_slice
     .run        (run),
     .active     (active),
     .bank_rst_n (bank_rst_n),
-    .epoch      (epoch)
+    .epoch      (epoch),
+    .epoch_next (epoch_next)
   );
 
   assign req_active = active;
@@ -82,6 +84,7 @@ module llc_slice
     .run              (run),
     .scan_en          (scan_en),
     .epoch            (epoch),
+    .epoch_next       (epoch_next),
     .req_valid        (req_valid),
     .req_header       (req_header),
     .req_data         (req_data),

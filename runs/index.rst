@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at SS in the
+functional mode, with placement parasitics, and with ideal clocks before
+the tree. Overflow is from a trial global route where one was made. A dash
+means the figure was not measured in that run. Nothing has been routed in
+detail yet, so no run has a DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - bank trial A
+     - first bank RTL, 4 lanes
+     - placement
+     - -276.9
+     - -427.5
+     - +38.2
+     - 3,620
+     - -
+     - 13,951
+     - llc_bank_trial.rst
+   * - bank trial B
+     - storage gated (e66d848)
+     - placement
+     - -243.2
+     - -334.0
+     - +36.9
+     - -
+     - -
+     - 11,069
+     - llc_bank_trial.rst
+   * - bank tree on trial B
+     - as trial B
+     - clock tree
+     - -216.0
+     - -243.6
+     - -77.0 (SS), -75.3 (FF)
+     - -
+     - -
+     - 12,923
+     - llc_bank_cts.rst
+   * - bank inputs
+     - entries restructured (88622f2)
+     - placement
+     - -35.7
+     - -1.66
+     - +39.6
+     - -
+     - -
+     - -
+     - llc_bank_inputs.rst
+   * - bank on main
+     - 88622f2
+     - clock tree
+     - -165.2
+     - -31.7
+     - -86.7
+     - -
+     - -
+     - -
+     - this table (flow log of the tree stage)
+   * - slice run A
+     - first hub RTL, stand-in bank timing
+     - global placement
+     - -575 (-814 after global route)
+     - -1,315
+     - -
+     - 521,188
+     - -
+     - -
+     - llc_slice_trial.rst
+   * - slice run B
+     - first hub RTL, placed-bank views
+     - placement
+     - -674 (-788 after global route)
+     - -1,386
+     - -
+     - 595,509
+     - -
+     - 10,339
+     - llc_slice_trial.rst
+   * - slice hub run
+     - hub restructured
+     - placement
+     - -689
+     - -679
+     - -
+     - -
+     - -
+     - 10,556
+     - llc_slice_hub_timing.rst

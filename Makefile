@@ -28,11 +28,15 @@ ci-flow:
 	signoff run signoff/llc_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
 
 # FLOW
+# The flow's steps run one at a time, whatever -j the caller gave.
 bank-gpl:
-	$(BANK_FLOW) $(abspath $(BANK_RESULTS))/3_3_place_gp.odb
+	$(BANK_FLOW) -j1 floorplan
+	$(BANK_FLOW) -j1 do-3_1_place_gp_skip_io
+	$(BANK_FLOW) -j1 do-3_2_place_iop
+	$(BANK_FLOW) -j1 do-3_3_place_gp
 
 slice-synth:
-	$(MAKE) -f flow/llc_slice/Makefile synth
+	$(MAKE) -j1 -f flow/llc_slice/Makefile synth
 
 slice-place:
 	$(MAKE) -f flow/llc_slice/Makefile place

@@ -11,29 +11,34 @@ This is revision A0. The specification is in `doc/interface.rst` and
 ![The placed slice: eight banks in two rows facing the spine, the keep-out in the spine at 30% of the width](runs/llc_slice_placed.png)
 
 **The design is not signed off.** Both levels are synthesized at full size
-and placed on their designed floorplans, and the testbench passes, but
-placed timing misses at both levels and nothing has been routed yet.
+and placed on their designed floorplans, and the testbench and its mutants
+pass. The bank meets the placement-stage timing goal, the top does not,
+and nothing is routed yet. Open items are listed in `signoff/pending`, and
+every run that decided something is in `runs/index.rst`.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk` | 850 MHz, setup WNS >= 0 at SS | bank -243 ps, slice -674 ps (placed, ideal clocks) | `runs/llc_bank_trial.rst` trial B, `runs/llc_slice_trial.rst` run B |
+| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -35.7 ps placed (ideal clocks); -165 ps after the clock tree | `runs/llc_bank_inputs.rst`; bank on main in `runs/index.rst` |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -689 ps placed (ideal clocks) | `runs/llc_slice_hub_timing.rst` |
+| hold | >= 0 at SS and FF | bank -87 ps after the tree; top not run | bank on main in `runs/index.rst` |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
-| hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
-| bank cells | about 27,000 (planned 54,000, size check 81,000) | 67,387 | bank synthesis, `runs/llc_bank_synth.rst` and the plan's size table |
-| top cells | about 16,000 (planned 32,000) | 25,928 | `runs/llc_slice_synth.rst` |
+| hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` and every marked hit |
+| bank cells | about 27,000 (planned 54,000, size check 81,000) | 67,690 | `runs/llc_bank_inputs.rst` |
+| top cells | about 16,000 (planned 32,000) | 33,494, 10,004 flops | synthesis of main (commit 1146125) |
 | SRAM macros | 104 | 104 | both syntheses |
-| utilization in the partition | 52% | 51.5% | bank trial B |
-| outline | 2.5:1 | 1,275.5 x 510.3 um | slice run B |
+| `ECC_LANES` | 4 to 8, nearest 27,000 cells | 4 | `runs/llc_bank_synth.rst` |
+| utilization in the partition | 52% | 51.5% placed | bank trial B, `runs/llc_bank_trial.rst` |
+| outline | 2.5:1 | 1,275.5 x 510.3 um (bank of 308.9 x 193.3 um); 1,222 x 489 um for today's bank | slice run B; `doc/plan.rst` |
 | channels between partitions | <= 12 um | 10 um | slice run B |
 | keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | slice run B |
 | routing layers | M1-M6 bank, M1-M7 top | as required | `scripts/check_floorplan.py` |
-| SLVT share | <= 32% per level | bank 24.0%, top 6% | bank trial B, slice run B |
+| SLVT share | <= 32% per level | bank 22.9% after the tree, top 6% | bank on main, slice run B |
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 276, top 36 of at most 244 | bank trial B, slice run B |
-| static IR drop | <= 2.5% (1.5% bank, 1.0% top) | not run | |
-| hold at FF | >= 0 | not run (no clock tree yet) | |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| static IR drop | 1.5% bank, 1.0% top | not run | |
 | DRC, LVS | clean | not run | |
 
 ## Running it

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements alone.
 Each finding below was worked as a concrete case, and the plan was fixed
 before the RTL was written. A second review of the plan gave the cases
-R2-1 to R2-5, which were settled in the interface note. The last column
+R2-1 to R2-5, which were settled in the interface note. The protocol
+models then found M-1 to M-3, described with their port-level cases in
+the protocol model note. The last column
 names the testbench run (``+test=NAME``), protocol model or flow run that
 covers each case.
 
@@ -124,3 +126,26 @@ covers each case.
      - The row is written with the bad way invalid and the request or
        FILL is replayed, keeping the uncorrectable flag.
      - ``errors``, pipeline model
+   * - M-1
+     - A double tag error invalidates a way that a two-pass write holds
+       pending, another write then takes the way, and the second pass
+       overwrites the newer dirty line with no flag.
+     - high
+     - Open. The second pass should write only while its way is still
+       pending with its own tag and domain, and otherwise send its line to
+       memory as a WRITEBACK, then ACK. The RTL does not check this yet.
+     - pipeline model (case 11); no bench run yet
+   * - M-2
+     - Fills and replays fill a tag write buffer of two rows in a set
+       pair, and a tag write is lost.
+     - medium
+     - The bank's buffer has three rows and L0 issues only with room in
+       it, which the model checks.
+     - pipeline model (case 12)
+   * - M-3
+     - A guide write while a FILL is in the pipeline lets the FILL write
+       the old update flag back, so the set is never cleaned.
+     - medium
+     - The guide write also clears the flag held in L2 and in the last
+       write. The bank does this; the interface note now states it.
+     - pipeline model (case 10), ``sweep``

@@ -248,7 +248,8 @@ Stale sets
 ----------
 
 Each set has an update flag, set after reset. A guide write clears it in
-every set. The first READ or WRITE that looks up a set whose flag is clear
+every set, including the flag that an operation already in the pipeline
+will write back. The first READ or WRITE that looks up a set whose flag is clear
 first cleans the set: every valid line whose way is not in the guide of the
 line's domain is invalidated, and written back if dirty, in order of way
 number. The flag is then set and the request is looked up on the cleaned

@@ -100,3 +100,13 @@ detail yet, so no run has a DRC count.
      - -
      - 10,556
      - llc_slice_hub_timing.rst
+   * - slice on main
+     - 1146125, views from the bank's tree database
+     - placement
+     - -525.4
+     - -539.4
+     - +39.6
+     - -
+     - -
+     - -
+     - this table

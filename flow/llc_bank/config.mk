@@ -44,7 +44,8 @@ export LLC_CELL_GROWTH = 1.05
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/global_place_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
 export PLACE_DENSITY = 0.50
 
 # CLOCK TREE

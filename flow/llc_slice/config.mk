@@ -69,6 +69,7 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/place_slice_clock_root.tcl
 # Chains are stitched by location once the cells have their global places.
 export SLICE_SYNC_PATTERN = *u_sync.*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_slice_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS ?= 0

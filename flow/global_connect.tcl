@@ -1,0 +1,2 @@
+# Placement and repair add buffers with their supply pins open.
+global_connect

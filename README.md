@@ -21,7 +21,7 @@ every run that decided something is in `runs/index.rst`.
 | target | required | measured | run |
 |---|---|---|---|
 | clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -35.7 ps placed (ideal clocks); -165 ps after the clock tree | `runs/llc_bank_inputs.rst`; bank on main in `runs/index.rst` |
-| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -689 ps placed (ideal clocks) | `runs/llc_slice_hub_timing.rst` |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -525 ps placed (ideal clocks), on `mem_ready` into the memory-side head register | slice on main in `runs/index.rst`; causes in `runs/llc_slice_hub_timing.rst` |
 | hold | >= 0 at SS and FF | bank -87 ps after the tree; top not run | bank on main in `runs/index.rst` |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
@@ -31,15 +31,31 @@ every run that decided something is in `runs/index.rst`.
 | SRAM macros | 104 | 104 | both syntheses |
 | `ECC_LANES` | 4 to 8, nearest 27,000 cells | 4 | `runs/llc_bank_synth.rst` |
 | utilization in the partition | 52% | 51.5% placed | bank trial B, `runs/llc_bank_trial.rst` |
-| outline | 2.5:1 | 1,275.5 x 510.3 um (bank of 308.9 x 193.3 um); 1,222 x 489 um for today's bank | slice run B; `doc/plan.rst` |
-| channels between partitions | <= 12 um | 10 um | slice run B |
-| keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | slice run B |
+| outline | 2.5:1 | 1,222.0 x 489.0 um over banks of 295.5 x 182.5 um | slice on main |
+| channels between partitions | <= 12 um | 10 um | slice on main |
+| keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | slice on main, `scripts/check_floorplan.py` |
 | routing layers | M1-M6 bank, M1-M7 top | as required | `scripts/check_floorplan.py` |
-| SLVT share | <= 32% per level | bank 22.9% after the tree, top 6% | bank on main, slice run B |
-| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 276, top 36 of at most 244 | bank trial B, slice run B |
+| SLVT share | <= 32% per level | bank 22.9% after the tree; top 28.7% at synthesis, 6% placed in run B | bank on main, top synthesis of main, slice run B |
+| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 276, top 36 of at most 278 | bank trial B, slice on main |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` |
 | static IR drop | 1.5% bank, 1.0% top | not run | |
 | DRC, LVS | clean | not run | |
+
+## Open findings
+
+- The pipeline model's case M-1 (a second pass whose way a double tag
+  error freed can overwrite a newer line) is not fixed in the RTL and has
+  no bench run yet (`doc/design_review.rst`).
+- The bank's clock tree leaves 216 ps of skew and hold misses of about
+  80 ps, mostly on scan inputs between gated branches (`runs/llc_bank_cts.rst`).
+- The top's SLVT share is 28.7% at synthesis, near the 32% limit before
+  any repair.
+- The supply pins of the buffers that repair adds after global placement
+  were open in the placed databases. `global_connect` now runs after
+  resizing at both levels, but no level has been placed again since.
+- Two mutants in all modules survive: a tag decoder compare that the
+  injection register cannot reach, and a write of the memory-side FIFO
+  that shows only while `mem_valid` is low.
 
 ## Running it
 

@@ -9,8 +9,8 @@ module llc_round_robin_pick #(
   output logic [WIDTH-1:0] pick
 );
 
-  // Requesters above the last pick go first, then the rest from the bottom,
-  // as in llc_round_robin. Each requester is blocked by a mask that depends
+  // Requesters above the last pick go first, then the rest from the bottom.
+  // Each requester is blocked by a mask that depends
   // on the last pick alone, so a request bit passes one AND-OR level. The
   // last pick is one-hot, so the requesters above it are a prefix OR rather
   // than the subtraction, which maps to a ripple chain.

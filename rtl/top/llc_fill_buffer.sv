@@ -1,7 +1,9 @@
 // Fill buffer that sends any fill whose bank has a free fill entry, chosen one cycle ahead.
 module llc_fill_buffer
   import llc_pkg::*;
-(
+#(
+  parameter int ENTRIES = 4
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -12,16 +14,15 @@ module llc_fill_buffer
   output logic                  send,             // an entry is on the bus in this cycle
   output logic                  empty_next,
   output logic                  send_next,
-  output logic [63:0]           send_header_next,
-  output logic [LINE_BITS-1:0]  send_data_next
+  output logic                  send_written_next,  // the pushed fill goes next
+  output logic [ENTRIES-1:0]    send_entry_next,    // a stored fill goes next
+  output logic [ENTRIES-1:0][63:0]          entry_header,
+  output logic [ENTRIES-1:0][LINE_BITS-1:0] entry_data
 );
 
-  localparam int ENTRIES = 4;
   localparam int BANK_BITS = $clog2(BANKS);
 
   logic [ENTRIES-1:0] valid;
-  logic [ENTRIES-1:0][63:0] entry_header;
-  logic [ENTRIES-1:0][LINE_BITS-1:0] entry_data;
   logic [ENTRIES-1:0] picked;
   logic [ENTRIES-1:0] last_pick;
   logic [ENTRIES-1:0] free_slot;
@@ -72,7 +73,6 @@ module llc_fill_buffer
   logic [ENTRIES-1:0] written;
   logic [ENTRIES-1:0] eligible_next;
   logic [ENTRIES-1:0] pick_next;
-  logic pick_written;
 
   assign written = push ? free_slot : '0;
 
@@ -92,17 +92,11 @@ module llc_fill_buffer
     .pick      (pick_next)
   );
 
+  // The bus takes the chosen entry, or the pushed fill from the input
+  // register, by these selects.
   assign send_next = |eligible_next;
-  assign pick_written = |(pick_next & written);
-
-  always_comb begin
-    send_header_next = pick_written ? push_header : '0;
-    send_data_next = pick_written ? push_data : '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      send_header_next |= pick_next[entry] & ~written[entry] ? entry_header[entry] : '0;
-      send_data_next |= pick_next[entry] & ~written[entry] ? entry_data[entry] : '0;
-    end
-  end
+  assign send_written_next = |(pick_next & written);
+  assign send_entry_next = pick_next & ~written;
 
   always_ff @(posedge clk) begin
     picked <= pick_next;

@@ -87,7 +87,6 @@ module llc_memory_mux
   logic second_due;
   logic grant_first_ready;
   logic grant_first_stalled;
-  logic grant_first;
 
   llc_round_robin_pick #(
     .WIDTH (BANKS)
@@ -102,7 +101,33 @@ module llc_memory_mux
   assign grant_first_stalled = ~second_due & (|pick) & (pick_pair ? room_pair_stalled : room_single_stalled);
   assign first_grant_ready = grant_first_ready ? pick : '0;
   assign first_grant_stalled = grant_first_stalled ? pick : '0;
-  assign grant_first = mem_ready ? grant_first_ready : grant_first_stalled;
+
+  // The grant registers' next values are formed for both values of
+  // mem_ready, which picks one at the registers.
+  localparam int GRANT_STATE_BITS = 2 * BANKS + 1;
+
+  logic [1:0][GRANT_STATE_BITS-1:0] grant_state_for;
+  logic [BANKS-1:0] last_pick_next;
+  logic second_due_next;
+  logic [BANKS-1:0] grant_next;
+
+  for (genvar ready_case = 0; ready_case < 2; ready_case++) begin : g_grant_case
+    logic grant_first;
+
+    assign grant_first = ready_case == 1 ? grant_first_ready : grant_first_stalled;
+    assign grant_state_for[ready_case] = {grant_first ? pick : last_pick,
+                                          grant_first & pick_pair,
+                                          second_due ? grant : (grant_first ? pick : '0)};
+  end
+
+  llc_late_select #(
+    .WIDTH (GRANT_STATE_BITS)
+  ) u_grant_ready (
+    .select    (mem_ready),
+    .when_high (grant_state_for[1]),
+    .when_low  (grant_state_for[0]),
+    .out       ({last_pick_next, second_due_next, grant_next})
+  );
 
   always_ff @(posedge clk) begin
     if (!run) begin
@@ -115,13 +140,9 @@ module llc_memory_mux
       slot_2 <= '0;
       slot_2_second <= 1'b0;
     end else begin
-      if (grant_first) begin
-        last_pick <= pick;
-      end
-      second_due <= grant_first & pick_pair;
-      if (!second_due) begin
-        grant <= grant_first ? pick : '0;
-      end
+      last_pick <= last_pick_next;
+      second_due <= second_due_next;
+      grant <= grant_next;
       grant_second <= second_due;
       slot_1 <= grant;
       slot_1_second <= grant_second;

@@ -37,7 +37,6 @@ module llc_memory_output #(
   logic [POINTER_BITS-1:0] read_after;
   logic [POINTER_BITS-1:0] write_after;
   logic [POINTER_BITS-1:0] read_popped;
-  logic [POINTER_BITS-1:0] read_held;
   logic [COUNT_BITS-1:0] entries_popped;
   logic [COUNT_BITS-1:0] entries_held;
 
@@ -46,7 +45,6 @@ module llc_memory_output #(
   assign read_after = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
   assign write_after = write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
   assign read_popped = !rst_n ? '0 : (empty ? read_pointer : read_after);
-  assign read_held = !rst_n ? '0 : read_pointer;
   assign entries_popped = entries + COUNT_BITS'(push_popped) - COUNT_BITS'(!empty);
   assign entries_held = entries + COUNT_BITS'(push_held);
 
@@ -54,6 +52,16 @@ module llc_memory_output #(
   // The gates replace a load mux on every stored bit.
   logic [DEPTH-1:0] write_popped;
   logic [DEPTH-1:0] write_held;
+  logic [DEPTH-1:0] write_enable;
+
+  llc_late_select #(
+    .WIDTH (DEPTH)
+  ) u_write_ready (
+    .select    (ready),
+    .when_high (write_popped),
+    .when_low  (write_held),
+    .out       (write_enable)
+  );
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
@@ -64,7 +72,7 @@ module llc_memory_output #(
 
     llc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (ready ? write_popped[entry] : write_held[entry]),
+      .enable    (write_enable[entry]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -77,36 +85,84 @@ module llc_memory_output #(
   end
 
   // HEAD REGISTER
-  // The register is loaded on every edge with the entry that the read
-  // pointer will address, or with the pushed beat when that beat lands in
-  // it, so it always equals the entry at the read pointer. The ports show
-  // that entry also while the FIFO is empty.
+  // The register always equals the entry at the read pointer, or the pushed
+  // beat when that beat lands there. Its next value is the entry that the
+  // read pointer addresses after a pop, and its clock gates hold it while
+  // the head waits for mem_ready. mem_ready then reaches a few gate enables
+  // instead of every data input. While the FIFO is empty both outcomes are
+  // the same entry. In reset the read pointer goes to entry 0 either way,
+  // and only a push into a full FIFO at entry 0 tells them apart. The held
+  // register already shows that entry then.
   logic [DEPTH-1:0] select_popped;
-  logic [DEPTH-1:0] select_held;
-  logic [DEPTH-1:0] select_next;
-  logic hit_next;
-  logic [WIDTH-1:0] stored_next;
+  logic hit_popped;
+  logic [WIDTH-1:0] stored_popped;
+  logic [WIDTH-1:0] head_next;
+  logic reset_held;
+  logic head_load;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_select
     assign select_popped[entry] = read_popped == POINTER_BITS'(entry);
-    assign select_held[entry] = read_held == POINTER_BITS'(entry);
   end
 
-  assign select_next = ready ? select_popped : select_held;
-  assign hit_next = ready ? |(write_popped & select_popped) : |(write_held & select_held);
+  assign hit_popped = |(write_popped & select_popped);
 
   always_comb begin
-    stored_next = '0;
+    stored_popped = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      stored_next |= select_next[entry] ? storage[entry] : '0;
+      stored_popped |= select_popped[entry] ? storage[entry] : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    head <= hit_next ? push_data : stored_next;
+  assign head_next = hit_popped ? push_data : stored_popped;
+  assign reset_held = full & push & write_pointer == '0;
+  assign head_load = ready | empty | (!rst_n & !reset_held);
+
+  localparam int HEAD_GATES = WIDTH < 8 ? WIDTH : 8;
+  localparam int GATE_BITS = (WIDTH + HEAD_GATES - 1) / HEAD_GATES;
+
+  for (genvar gate = 0; gate < HEAD_GATES; gate++) begin : g_head
+    localparam int LOW = gate * GATE_BITS;
+    localparam int HIGH = LOW + GATE_BITS > WIDTH ? WIDTH - 1 : LOW + GATE_BITS - 1;
+    logic head_clk;
+    logic [HIGH-LOW:0] head_part;
+
+    llc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (head_load),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_part <= head_next[HIGH:LOW];
+    end
+
+    assign head[HIGH:LOW] = head_part;
   end
 
   // POINTERS
+  localparam int STATE_BITS = 2 * POINTER_BITS + COUNT_BITS + 1;
+
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [COUNT_BITS-1:0] entries_next;
+  logic valid_next;
+
+  llc_late_select #(
+    .WIDTH (STATE_BITS)
+  ) u_state_ready (
+    .select    (ready),
+    .when_high ({empty ? read_pointer : read_after,
+                 push_popped ? write_after : write_pointer,
+                 entries_popped,
+                 entries_popped != '0}),
+    .when_low  ({read_pointer,
+                 push_held ? write_after : write_pointer,
+                 entries_held,
+                 entries_held != '0}),
+    .out       ({read_pointer_next, write_pointer_next, entries_next, valid_next})
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -114,10 +170,10 @@ module llc_memory_output #(
       entries <= '0;
       valid <= 1'b0;
     end else begin
-      read_pointer <= ready && !empty ? read_after : read_pointer;
-      write_pointer <= (ready ? push_popped : push_held) ? write_after : write_pointer;
-      entries <= ready ? entries_popped : entries_held;
-      valid <= ready ? entries_popped != '0 : entries_held != '0;
+      read_pointer <= read_pointer_next;
+      write_pointer <= write_pointer_next;
+      entries <= entries_next;
+      valid <= valid_next;
     end
   end
 

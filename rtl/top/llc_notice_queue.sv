@@ -28,9 +28,8 @@ module llc_notice_queue #(
 
   // NEXT STATE FOR EITHER POP
   // A pop of an empty queue is ignored, and so is a push into a full one
-  // unless the same cycle pops. Both outcomes are formed ahead of the pop,
-  // which depends on mem_ready and is applied last.
-  logic pop;
+  // unless the same cycle pops. The whole next state is formed for both
+  // values of mem_ready, which picks one at the registers.
   logic push_popped;
   logic push_held;
   logic [POINTER_BITS-1:0] read_after;
@@ -38,7 +37,6 @@ module llc_notice_queue #(
   logic [COUNT_BITS-1:0] entries_popped;
   logic [COUNT_BITS-1:0] entries_held;
 
-  assign pop = ready ? pop_ready : pop_stalled;
   assign push_popped = push & (~full | ~empty);
   assign push_held = push & ~full;
   assign read_after = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
@@ -46,31 +44,60 @@ module llc_notice_queue #(
   assign entries_popped = entries + COUNT_BITS'(push_popped) - COUNT_BITS'(!empty);
   assign entries_held = entries + COUNT_BITS'(push_held);
 
-  // STORAGE
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic write_popped;
-    logic write_held;
+  localparam int STATE_BITS = DEPTH + 2 * POINTER_BITS + COUNT_BITS;
 
-    assign write_popped = push_popped && write_pointer == POINTER_BITS'(entry);
-    assign write_held = push_held && write_pointer == POINTER_BITS'(entry);
+  logic [1:0][STATE_BITS-1:0] state_for;
+  logic [STATE_BITS-1:0] state_next;
+  logic [DEPTH-1:0] storage_next;
+  logic [POINTER_BITS-1:0] read_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [COUNT_BITS-1:0] entries_next;
 
-    always_ff @(posedge clk) begin
-      if (pop ? write_popped : write_held) begin
-        storage[entry] <= push_pair;
-      end
+  for (genvar ready_case = 0; ready_case < 2; ready_case++) begin : g_case
+    logic pop;
+    logic [DEPTH-1:0] storage_case;
+
+    assign pop = ready_case == 1 ? pop_ready : pop_stalled;
+
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic write;
+
+      assign write = pop ? push_popped && write_pointer == POINTER_BITS'(entry)
+                         : push_held && write_pointer == POINTER_BITS'(entry);
+      assign storage_case[entry] = write ? push_pair : storage[entry];
     end
+
+    assign state_for[ready_case] = {storage_case,
+                                    pop && !empty ? read_after : read_pointer,
+                                    (pop ? push_popped : push_held) ? write_after : write_pointer,
+                                    pop ? entries_popped : entries_held};
   end
 
-  // POINTERS
+  llc_late_select #(
+    .WIDTH (STATE_BITS)
+  ) u_ready (
+    .select    (ready),
+    .when_high (state_for[1]),
+    .when_low  (state_for[0]),
+    .out       (state_next)
+  );
+
+  assign {storage_next, read_pointer_next, write_pointer_next, entries_next} = state_next;
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    storage <= storage_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
       write_pointer <= '0;
       entries <= '0;
     end else begin
-      read_pointer <= pop && !empty ? read_after : read_pointer;
-      write_pointer <= (pop ? push_popped : push_held) ? write_after : write_pointer;
-      entries <= pop ? entries_popped : entries_held;
+      read_pointer <= read_pointer_next;
+      write_pointer <= write_pointer_next;
+      entries <= entries_next;
     end
   end
 

@@ -97,19 +97,37 @@ module llc_request_steer
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_count
     logic [2:0] request_left;
     logic [1:0] fill_left;
+    logic [2:0] request_free_next;
+    logic [1:0] fill_free_next;
 
     assign request_left = request_free[bank] - 3'(request_sent[bank]);
     assign fill_left = fill_free[bank] - 2'(fill_sent[bank]);
-    assign request_room_next[bank] = bank_req_credit[bank] ? request_left != 3'd7 : request_left != '0;
-    assign fill_room_next[bank] = bank_fill_credit[bank] ? fill_left != 2'd3 : fill_left != '0;
+
+    llc_late_select #(
+      .WIDTH (4)
+    ) u_request_credit (
+      .select    (bank_req_credit[bank]),
+      .when_high ({request_left != 3'd7, request_left + 3'd1}),
+      .when_low  ({request_left != '0, request_left}),
+      .out       ({request_room_next[bank], request_free_next})
+    );
+
+    llc_late_select #(
+      .WIDTH (3)
+    ) u_fill_credit (
+      .select    (bank_fill_credit[bank]),
+      .when_high ({fill_left != 2'd3, fill_left + 2'd1}),
+      .when_low  ({fill_left != '0, fill_left}),
+      .out       ({fill_room_next[bank], fill_free_next})
+    );
 
     always_ff @(posedge clk) begin
       if (!run) begin
         request_free[bank] <= 3'(BANK_REQUEST_ENTRIES);
         fill_free[bank] <= 2'(BANK_FILL_ENTRIES);
       end else begin
-        request_free[bank] <= request_left + 3'(bank_req_credit[bank]);
-        fill_free[bank] <= fill_left + 2'(bank_fill_credit[bank]);
+        request_free[bank] <= request_free_next;
+        fill_free[bank] <= fill_free_next;
       end
     end
   end
@@ -130,12 +148,18 @@ module llc_request_steer
                          & (in_opcode_next == OP_READ | in_opcode_next == OP_WRITE | in_opcode_next == OP_CFG_READ);
 
   // FILL BUFFER
+  localparam int FILL_ENTRIES = 4;
+
   logic fill_buffer_empty_next;
   logic fill_buffer_send_next;
-  logic [63:0] fill_buffer_header_next;
-  logic [LINE_BITS-1:0] fill_buffer_data_next;
+  logic fill_written_next;
+  logic [FILL_ENTRIES-1:0] fill_entry_next;
+  logic [FILL_ENTRIES-1:0][63:0] fill_entry_header;
+  logic [FILL_ENTRIES-1:0][LINE_BITS-1:0] fill_entry_data;
 
-  llc_fill_buffer u_fill_buffer (
+  llc_fill_buffer #(
+    .ENTRIES (FILL_ENTRIES)
+  ) u_fill_buffer (
     .clk              (clk),
     .rst_n            (run),
     .scan_en          (scan_en),
@@ -145,9 +169,11 @@ module llc_request_steer
     .bank_room_next   (fill_room_next),
     .send             (fill_buffer_send),
     .empty_next       (fill_buffer_empty_next),
-    .send_next        (fill_buffer_send_next),
-    .send_header_next (fill_buffer_header_next),
-    .send_data_next   (fill_buffer_data_next)
+    .send_next         (fill_buffer_send_next),
+    .send_written_next (fill_written_next),
+    .send_entry_next   (fill_entry_next),
+    .entry_header      (fill_entry_header),
+    .entry_data        (fill_entry_data)
   );
 
   // REQUEST FIFO
@@ -211,7 +237,13 @@ module llc_request_steer
   logic [BANKS-1:0] request_sent_next;
   logic [BANKS-1:0] fill_sent_next;
 
-  assign fill_buffer_bank_next = fill_buffer_header_next[HDR_BANK_MSB:HDR_BANK_LSB];
+  always_comb begin
+    fill_buffer_bank_next = fill_written_next ? in_header[HDR_BANK_MSB:HDR_BANK_LSB] : '0;
+    for (int entry = 0; entry < FILL_ENTRIES; entry++) begin
+      fill_buffer_bank_next |= fill_entry_next[entry] ? fill_entry_header[entry][HDR_BANK_MSB:HDR_BANK_LSB] : '0;
+    end
+  end
+
   assign fill_bypass_next = in_fill_next & fill_buffer_empty_next & fill_room_next[in_bank_next];
   assign fill_on_bus_next = fill_bypass_next | fill_buffer_send_next;
   assign fifo_send_next = ~fifo_empty_next & ~head_cfg_write_next & ~fill_on_bus_next
@@ -237,17 +269,53 @@ module llc_request_steer
   end
 
   // BANK BUS
-  // The bus leaves registers. The three sources never drive it in the
-  // same cycle, and it is zero when none does.
+  // The bus leaves registers. The sources never drive it together, and it
+  // is zero when none does. A fill chosen from the buffer comes from its
+  // entry, or from the input register when it is pushed in this cycle.
+  localparam int BUS_SOURCES = 3 + FILL_ENTRIES;
+
+  logic [BUS_SOURCES-1:0] bus_select;
+  logic [BUS_SOURCES-1:0][63:0] header_source;
+  logic [BUS_SOURCES-1:0][LINE_BITS-1:0] data_source;
+  logic [63:0] bus_header_next;
+  logic [LINE_BITS-1:0] bus_data_next;
+  logic [63:0] bus_byte_en_next;
+
+  assign bus_select = {fifo_send_next, fill_entry_next, fill_written_next, from_input_next};
+  assign header_source = {head_header_next, fill_entry_header, in_header, req_header};
+  assign data_source = {head_data_next, fill_entry_data, in_data, req_data};
+
+  llc_bus_select #(
+    .WIDTH   (64),
+    .SOURCES (BUS_SOURCES)
+  ) u_header_select (
+    .select (bus_select),
+    .source (header_source),
+    .out    (bus_header_next)
+  );
+
+  llc_bus_select #(
+    .WIDTH   (LINE_BITS),
+    .SOURCES (BUS_SOURCES)
+  ) u_data_select (
+    .select (bus_select),
+    .source (data_source),
+    .out    (bus_data_next)
+  );
+
+  llc_bus_select #(
+    .WIDTH   (64),
+    .SOURCES (2)
+  ) u_byte_en_select (
+    .select ({fifo_send_next, from_input_next}),
+    .source ({head_byte_en_next, req_byte_en}),
+    .out    (bus_byte_en_next)
+  );
+
   always_ff @(posedge clk) begin
-    bus_header <= ({64{from_input_next}} & req_header)
-                | ({64{fill_buffer_send_next}} & fill_buffer_header_next)
-                | ({64{fifo_send_next}} & head_header_next);
-    bus_data <= ({LINE_BITS{from_input_next}} & req_data)
-              | ({LINE_BITS{fill_buffer_send_next}} & fill_buffer_data_next)
-              | ({LINE_BITS{fifo_send_next}} & head_data_next);
-    bus_byte_en <= ({64{from_input_next}} & req_byte_en)
-                 | ({64{fifo_send_next}} & head_byte_en_next);
+    bus_header <= bus_header_next;
+    bus_data <= bus_data_next;
+    bus_byte_en <= bus_byte_en_next;
   end
 
   // CREDIT RETURN

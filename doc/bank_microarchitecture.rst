@@ -239,14 +239,45 @@ victim                       second pass due
 WRITE full miss, no victim   WRITEBACK of the request's line, ACK
 WRITE partial hit            data read, way pending, merge due
 WRITE partial miss           WRITE_PARTIAL in two slots, ACK
-second pass                  data written to its way, valid and dirty,
+second pass, way held        data written to its way, valid and dirty,
                              counter, ACK with the merge flags
+second pass, way lost        WRITEBACK of the entry's line, ACK with the
+                             merge flags
 FILL                         see the interface specification, DATA response
 CFG_READ                     counter byte, CFG_DATA response
 ===========================  ==============================================
 
 The install of a full WRITE miss ages its way in the first pass, when the
 victim is chosen. A FILL ages its set only when it installs.
+
+A second pass holds its way if the way is still pending with the request's
+tag and domain, which is the check that a FILL makes. A double tag error
+between the passes invalidates the way, and another request can then
+allocate it, so a second pass that writes without the check can overwrite a
+newer dirty line. A second pass that finds its way lost writes no tag, data
+or counter. Its line is complete by then, so it goes to memory as a
+WRITEBACK of the request's domain, with ``poison`` set when the merge left a
+poisoned word, and the ACK follows.
+
+The check is made in L1 against the tag row and registered into L2. It is
+replaced in L2 only when the operation one cycle ahead wrote the same way,
+from the last-write register. It feeds the tag, data, counter and
+memory-side selects of the second pass and the drop of L1 and L0, but not
+the set-state write, which a second pass never makes.
+
+A second pass reserves no memory-side slots at L0, so a lost way is handled
+in L2:
+
+* L1 and L0 are dropped, since their reservations did not count the
+  WRITEBACK, and they issue again behind it.
+* If a header slot and a line slot are free, the WRITEBACK is allocated and
+  the second pass is done.
+* Otherwise the second pass is replayed. The memory-side queue drains
+  without help from the pipeline, so the replay ends once the hub grants.
+
+Reserving the slots at L0 instead would hold back every second pass, and
+the lookups behind it, whenever the memory side is nearly full, for a case
+that needs a double tag error.
 
 A partial write's first pass decodes the line in L4, and L5 merges the
 enabled bytes into the request entry, marks every uncorrectable word that is

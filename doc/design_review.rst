@@ -131,10 +131,13 @@ covers each case.
        pending, another write then takes the way, and the second pass
        overwrites the newer dirty line with no flag.
      - high
-     - Open. The second pass should write only while its way is still
-       pending with its own tag and domain, and otherwise send its line to
-       memory as a WRITEBACK, then ACK. The RTL does not check this yet.
-     - pipeline model (case 11); no bench run yet
+     - The second pass writes only while its way is still pending with its
+       own tag and domain, checked in L1 and registered. Otherwise it
+       writes nothing, sends its line to memory as a WRITEBACK and returns
+       ACK. With the memory side full it is replayed (bank
+       microarchitecture note, Operations).
+     - pipeline model (case 11), ``errors`` (a double tag error in the
+       pending way of a two-pass WRITE, in every bank)
    * - M-2
      - Fills and replays fill a tag write buffer of two rows in a set
        pair, and a tag write is lost.

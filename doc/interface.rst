@@ -222,10 +222,13 @@ CFG_READ
 The requester keeps at most one request outstanding per line and domain, so
 two requests never meet on one line of one domain. Requests to different
 lines, and fills, may complete in any order, so responses of different
-transactions come in an order that the slice chooses. Memory-side messages
-of one line of one domain leave in the order in which their requests were
-taken. A WRITEBACK that a lookup causes leaves before that lookup's own READ,
-WRITEBACK or WRITE_PARTIAL.
+transactions come in an order that the slice chooses. A WRITE that stores
+its line some cycles after its lookup stores it only while its way is still
+pending with the WRITE's tag and domain, since another request may have taken
+the way in between (see Error protection and injection). Memory-side
+messages of one line of one domain leave in the order in which their
+requests were taken. A WRITEBACK that a lookup causes leaves before that
+lookup's own READ, WRITEBACK or WRITE_PARTIAL.
 
 Ages and victims
 ----------------
@@ -300,6 +303,15 @@ invalidated, the row is written back, and the request or FILL that met it
 is looked up again. Its response is flagged ``uncorrectable``, the DATA of
 a FILL included, and a READ that then misses carries the flag to the DATA
 that its FILL returns. A dirty line lost in this way is not written back.
+
+A partial WRITE hit and a full WRITE miss with a dirty victim store their
+line some cycles after their lookup and keep the way pending in between. A
+double tag error in that way, met by any request, invalidates it, and a
+later request may then take the way. The WRITE then stores nothing. It
+sends its line, merged if it is partial, to memory as a WRITEBACK of its
+own domain, with ``poison`` set if a word is uncorrectable, and then returns
+ACK. The slice chooses whether the WRITE itself or another request of the
+set meets the error first, and only the request that meets it is flagged.
 
 Latency and throughput
 ----------------------

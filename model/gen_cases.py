@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from llc_ref import (  # noqa: E402
     FULL_ENABLES, MEM_READ, MEM_READY_HIGH, MEM_READY_RANDOM, MEM_WRITEBACK,
     MEM_WRITE_PARTIAL, SELECT_INJECT, WORD_MASK, WORDS, INJECT_DATA_DOUBLE,
-    INJECT_DATA_SINGLE, INJECT_TAG_DOUBLE, INJECT_TAG_SINGLE, MemoryBeat,
+    INJECT_DATA_SINGLE, INJECT_TAG_DOUBLE, INJECT_TAG_SINGLE, Header, MemoryBeat,
     Response, Sequence, line_address, line_of, memory_initial, merge, words_of)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -382,6 +382,23 @@ def errors(revision):
     events = seq.write(0, v, pattern(0xE63))
     check(response(events).uncorrectable and not beats(events), "WRITE meets it")
 
+    # DOUBLE TAG ERROR MET BY A READ THAT MISSES
+    # The flag waits in the request entry for the READ's FILL.
+    for domain, ways in ((0, (0, 1)), (1, (4, 5))):
+        v = address(0xE80 + domain, 27, 5)
+        u = address(0xE82 + domain, 27, 5)
+        w = address(0xE84 + domain, 27, 5)
+        seq.write(domain, v, pattern(0xE80 + domain))
+        seq.config(SELECT_INJECT, inject(INJECT_TAG_DOUBLE, 5))
+        seq.write(domain, u, pattern(0xE82 + domain))
+        events = seq.read(domain, w)
+        check(reserved_way(events) == ways[1] and response(events).uncorrectable
+              and response(events).data == memory_initial(domain, w),
+              "FILL of a READ that met the error is flagged")
+        hit(seq.read(domain, w), memory_initial(domain, w))
+        check(not response(seq.read(domain, w)).uncorrectable, "flag left with the FILL")
+        hit(seq.read(domain, v), pattern(0xE80 + domain))
+
     # DOUBLE TAG ERROR MET BY A FILL
     x = address(0xE70, 10, 6)
     seq.hold_fills()
@@ -468,6 +485,52 @@ def errors(revision):
             rsp = response(events)
             check(rsp.data == stored[line] and rsp.uncorrectable == (line in bad),
                   "merged line and its poison")
+
+    # SECOND PASS AFTER ITS WAY IS LOST
+    # Domain 0 has way 0 alone. A WRITE whose first pass leaves way 0 pending
+    # takes a double tag error in that row, and a full WRITE of another line
+    # follows a few cycles later. Whichever of the two is looked up first
+    # meets the error. When the newer WRITE meets it, it takes way 0, and the
+    # first WRITE's second pass must then send its line to memory. The first
+    # WRITE is a full miss with a dirty victim in banks 0 to 3 and a partial
+    # hit in banks 4 to 7. In A0 a full miss's second pass comes first from a
+    # gap of 3 cycles on, so banks 2 and 3 check a second pass that meets the
+    # error itself.
+    seq.guide(0, 0x01)
+    half = 0x00FF00FF00FF00FF
+    for bank, gap in enumerate((1, 2, 3, 5, 1, 2, 4, 6)):
+        a = address(0xF500 + bank, 52, bank)
+        b = address(0xF510 + bank, 52, bank)
+        first_line = pattern(0xF500 + bank)
+        two_pass_line = pattern(0xF520 + bank)
+        newer_line = pattern(0xF540 + bank)
+        seq.write(0, a, first_line)
+        seq.config(SELECT_INJECT, inject(INJECT_TAG_DOUBLE, bank))
+        if bank < 4:
+            lost, lost_line, newer = b, two_pass_line, a
+            two_pass = (seq.write_header(0, b), two_pass_line, FULL_ENABLES)
+            sent_back = [(0, a, 0), (0, b, 0)]
+        else:
+            lost, lost_line, newer = a, merge(first_line, two_pass_line, half), b
+            two_pass = (seq.write_header(0, a), two_pass_line, half)
+            sent_back = [(0, a, 0)]
+        second_pass_first = bank in (2, 3)
+        events = seq.overlap(two_pass, (seq.write_header(0, newer), newer_line, FULL_ENABLES),
+                             gap, second_pass_first)
+        check(writebacks(events) == sent_back and beats(events)[-1].data == lost_line,
+              "second pass sends its line to memory")
+        flags = {r.id: r.uncorrectable for r in responses(events)}
+        met = two_pass[0].id if second_pass_first else Header.unpack(
+            seq.steps[-1].header).id
+        check(len(flags) == 2 and [i for i in flags if flags[i]] == [met],
+              "only the request that met the error is flagged")
+        hit(seq.read(0, newer), newer_line)
+        events = seq.read(0, lost)
+        check(writebacks(events) == [(0, newer, 0)] and reserved_way(events) == 0,
+              "newer line kept in way 0")
+        check(response(events).data == lost_line, "lost second pass reached memory")
+        check(response(seq.read(0, newer)).data == newer_line, "newer line reached memory")
+    seq.guide(0, 0x0F)
     seq.end()
     return seq
 

@@ -172,6 +172,7 @@ class Bank:
         self.fresh = [True] * SETS
         self.counters = [[0] * WAYS for _ in range(SETS)]
         self.armed = None
+        self.flagged_reads = set()      # (domain, id) of READ misses that met a double tag error
 
     def armed_for(self, faults):
         return self.armed is not None and self.armed & faults != 0
@@ -186,12 +187,15 @@ class Slice:
         self.banks = [Bank() for _ in range(BANKS)]
         self.guides = list(GUIDE_RESET)
         self.inject = 0
+        self.defer_second_pass = False
+        self.second_passes = []
 
     def reset(self):
         for bank in self.banks:
             bank.clear()
         self.guides = list(GUIDE_RESET)
         self.inject = 0
+        self.second_passes = []
         self.epoch = (self.epoch + 1) % EPOCHS
 
     # REQUEST DISPATCH
@@ -286,7 +290,7 @@ class Slice:
         entry = bank.entries[set_index][way]
         armed = bank.armed
         if bank.armed_for(TAG_FAULTS):
-            if second_pass:
+            if second_pass and not self.defer_second_pass:
                 raise AmbiguousCase("tag fault armed across a two-pass write")
             entry.fault = 1 if armed & INJECT_TAG_SINGLE else 2
             bank.armed = None
@@ -379,7 +383,7 @@ class Slice:
             return events
 
         if met_double:
-            raise AmbiguousCase("READ miss after a double tag error, answered by a FILL")
+            bank.flagged_reads.add((header.domain, header.id))
         victim = self._victim(bank, set_index, header.domain)
         age_way = self._lookup_age_way(None, other)
         if victim is not None and victim == age_way:
@@ -431,16 +435,25 @@ class Slice:
             return events
 
         entry = bank.entries[set_index][victim]
-        two_pass = entry.valid and entry.dirty
-        if two_pass:
+        if entry.valid and entry.dirty:
             events.append(self._writeback(bank, bank_index, set_index, victim))
+            entry.tag = tag
+            entry.valid = 0
+            entry.dirty = 0
+            entry.secure = header.domain
+            entry.pending = 1
             self._tag_write(bank, set_index, victim, second_pass=True)
+            self._age(bank, set_index, victim)
+            line = (words_of(data), [CLEAN] * WORDS)
+            return events + self._pass_due(header, bank_index, set_index, victim, line,
+                                           (0, met_double))
+
         entry.tag = tag
         entry.valid = 1
         entry.dirty = 1
         entry.secure = header.domain
         entry.pending = 0
-        self._tag_write(bank, set_index, victim, second_pass=two_pass)
+        self._tag_write(bank, set_index, victim)
         self._data_write(bank, set_index, victim, words_of(data), [CLEAN] * WORDS)
         self._age(bank, set_index, victim)
         self._count(bank, set_index, victim)
@@ -479,15 +492,49 @@ class Slice:
             words.append(word)
             states.append(POISON if bad else CLEAN)
             uncorrectable |= bad
-        if bank.armed_for(TAG_FAULTS):
-            raise AmbiguousCase("tag fault armed across a two-pass write")
         entry = bank.entries[set_index][hit]
-        entry.dirty = 1
-        self._tag_write(bank, set_index, hit)
-        self._data_write(bank, set_index, hit, words, states)
+        entry.pending = 1
+        self._tag_write(bank, set_index, hit, second_pass=True)
         self._age(bank, set_index, hit)
-        self._count(bank, set_index, hit)
-        events.append(Response(ACK, header.id, corrected, uncorrectable | met_double))
+        return events + self._pass_due(header, bank_index, set_index, hit, (words, states),
+                                       (corrected, uncorrectable | met_double))
+
+    # SECOND PASS
+    # The first pass leaves the way pending with the writer's tag and domain.
+    # The second pass writes the way only if it still is, since a double tag
+    # error met by another request may have freed the way for a newer line.
+    # Otherwise the line, complete by then, goes to memory.
+
+    def _pass_due(self, header, bank_index, set_index, way, line, flags):
+        second = (header, bank_index, set_index, way, line, flags)
+        if self.defer_second_pass:
+            self.second_passes.append(second)
+            return []
+        return self._second_pass(*second)
+
+    def _second_pass(self, header, bank_index, set_index, way, line, flags):
+        bank = self.banks[bank_index]
+        corrected, uncorrectable = flags
+        uncorrectable |= self._check_tags(bank, set_index)
+        entry = bank.entries[set_index][way]
+        words, states = line
+        if entry.pending and entry.tag == tag_of(header.address) and entry.secure == header.domain:
+            entry.valid = 1
+            entry.dirty = 1
+            entry.pending = 0
+            self._tag_write(bank, set_index, way, second_pass=True)
+            self._data_write(bank, set_index, way, words, states)
+            self._count(bank, set_index, way)
+            return [Response(ACK, header.id, corrected, uncorrectable)]
+        poison = int(any(state != CLEAN for state in states))
+        writeback = Header(MEM_WRITEBACK, header.domain, header.address, poison=poison)
+        return [MemoryBeat(writeback.pack(), line_of(words)),
+                Response(ACK, header.id, corrected, uncorrectable)]
+
+    def finish_second_passes(self):
+        events = []
+        while self.second_passes:
+            events += self._second_pass(*self.second_passes.pop(0))
         return events
 
     # FILL
@@ -522,7 +569,9 @@ class Slice:
             other = self._find(bank, set_index, tag, 1 - header.domain)
             if hit is not None or (other is not None and self.revision == "A0"):
                 raise AmbiguousCase("FILL that does not install meets a matching tag")
-        return [Response(DATA, header.id, 0, header.poison | met_double, data)]
+        flagged = (header.domain, header.id) in bank.flagged_reads
+        bank.flagged_reads.discard((header.domain, header.id))
+        return [Response(DATA, header.id, 0, header.poison | met_double | flagged, data)]
 
 
 class Memory:
@@ -577,6 +626,7 @@ STEP_REPEAT = 7
 STEP_MEM_READY = 8
 STEP_BATCH = 9
 STEP_ITEM = 10
+STEP_GAP = 11
 
 MEM_READY_HIGH = 0
 MEM_READY_RANDOM = 1
@@ -678,6 +728,35 @@ class Sequence:
             found.append(events)
         self.steps.append(Step(STEP_BATCH, len(items), events=sum(found, []), note=note))
         self.steps.extend(items)
+        return found
+
+    def overlap(self, first, second, gap, second_pass_first=False, note=""):
+        """A WRITE that takes two passes, and a second request sent gap cycles
+        after it. The interface leaves open whether the second request or the
+        WRITE's second pass is looked up first, which decides the one that
+        meets a tag fault that the first pass took. The caller gives the order
+        that the gap sets in the slice."""
+        if self.hold:
+            raise ValueError("an overlap needs FILLs answered at once")
+        if first[0].opcode != WRITE:
+            raise ValueError("an overlap starts with a WRITE")
+        self.slice.defer_second_pass = True
+        try:
+            found = self._serve(self.slice.request(*first))
+        finally:
+            self.slice.defer_second_pass = False
+        if len(self.slice.second_passes) != 1:
+            raise ValueError("the first request of an overlap must take two passes")
+        if second_pass_first:
+            found += self._serve(self.slice.finish_second_passes())
+        found += self._serve(self.slice.request(*second))
+        found += self._serve(self.slice.finish_second_passes())
+        self.steps.append(Step(STEP_BATCH, 3, events=found, note=note))
+        header, data, byte_enables = first
+        self.steps.append(Step(STEP_ITEM, 0, header.pack(), data, byte_enables))
+        self.steps.append(Step(STEP_GAP, gap))
+        header, data, byte_enables = second
+        self.steps.append(Step(STEP_ITEM, 0, header.pack(), data, byte_enables))
         return found
 
     def read(self, domain, address, note=""):

@@ -104,6 +104,41 @@ class Operations(unittest.TestCase):
             Slice("C0")
 
 
+class SecondPass(unittest.TestCase):
+    def lost_way(self, second_pass_first):
+        seq = Sequence()
+        seq.guide(0, 0x01)
+        a = line_address(1, 4, 3)
+        b = line_address(2, 4, 3)
+        seq.write(0, a, 11)
+        seq.config(1, 0x8 | 3 << 4)
+        events = seq.overlap((seq.write_header(0, b), 22, FULL_ENABLES),
+                             (seq.write_header(0, a), 33, FULL_ENABLES), 1, second_pass_first)
+        return seq, a, b, events
+
+    def test_newer_write_keeps_the_way(self):
+        seq, a, b, events = self.lost_way(False)
+        beats = [(e.fields().address, e.data) for e in events if isinstance(e, MemoryBeat)]
+        self.assertEqual(beats, [(a, 11), (b, 22)])
+        flags = [e.uncorrectable for e in events if isinstance(e, Response)]
+        self.assertEqual(flags, [1, 0])
+        self.assertEqual(seq.read(0, a)[-1].data, 33)
+        self.assertEqual(seq.read(0, b)[-1].data, 22)
+
+    def test_second_pass_meeting_the_error_writes_back(self):
+        seq, a, b, events = self.lost_way(True)
+        flags = [e.uncorrectable for e in events if isinstance(e, Response)]
+        self.assertEqual(flags, [1, 0])
+        self.assertEqual(seq.read(0, a)[-1].data, 33)
+        self.assertEqual(seq.read(0, b)[-1].data, 22)
+
+    def test_overlap_needs_two_passes(self):
+        seq = Sequence()
+        with self.assertRaises(ValueError):
+            seq.overlap((seq.write_header(0, 0x8), 1, FULL_ENABLES),
+                        (seq.write_header(0, 0x10), 2, FULL_ENABLES), 1)
+
+
 class Batches(unittest.TestCase):
     def requests(self, seq, order):
         made = {

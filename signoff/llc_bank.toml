@@ -45,3 +45,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[coverage.exclude]]
+module = "llc_bank_entries"
+text = ["if (kill_here) begin"]
+reason = "with ECC_LANES = 4 the issue unit starts an operation only while L1 is empty, so L1 never holds one when L2 replays and a kill finds no request or fill entry to drop"
+
+[[coverage.exclude]]
+module = "llc_bank_entries"
+text = ["end else if (outcome_done) begin"]
+reason = "an L2 outcome of a request is a replay or a live result, and a live result is merge due, second pass due or done, so the arm after outcome_done is never taken"
+
+[[coverage.exclude]]
+module = "llc_bank_issue"
+text = ["space = replay_config ?"]
+reason = "a CFG_READ checks no tags and is issued again only after a kill, which never finds an operation with ECC_LANES = 4, so replay_config is never 1"
+
+[[coverage.exclude]]
+module = "llc_bank_lookup"
+text = ["= same ?", "(same & last_new_tag[way]) ?", "= changed ?"]
+reason = "the last-write bypass serves an operation one cycle behind another of its set, and with ECC_LANES = 4 the issue unit keeps every operation two cycles apart, so same and changed are never 1"

@@ -13,6 +13,7 @@
   localparam int STEP_MEM_READY = 8;
   localparam int STEP_BATCH = 9;
   localparam int STEP_ITEM = 10;
+  localparam int STEP_GAP = 11;
   localparam int RECORD_RESPONSE = 1;
   localparam int RECORD_BEAT = 2;
   localparam int CASE_RECORDS = 32768;
@@ -65,9 +66,12 @@
           count = int'(record[63:24]);
           for (int k = 0; k < count; k++) begin
             step_index++;
-            if (int'(case_stim[step_index][7:0]) != STEP_ITEM)
-              fail($sformatf("%s step %0d is not an item of its batch", stem, step_index));
-            queue_item(case_stim[step_index]);
+            case (int'(case_stim[step_index][7:0]))
+              STEP_ITEM: queue_item(case_stim[step_index]);
+              STEP_GAP: wait_gap(int'(case_stim[step_index][63:24]));
+              default: fail($sformatf("%s step %0d is not an item of its batch", stem,
+                                      step_index));
+            endcase
           end
           batch_mode = 1'b1;
           finish_step(responses);
@@ -106,6 +110,23 @@
       timed_latency[id] = int'(record[63:24]);
     request_queue.push_back('{header: record[191:128], data: record[703:192],
                               byte_en: record[127:64]});
+  endtask
+
+  // The next item of a batch is sent exactly gap cycles after the one before,
+  // so that it reaches the slice between the two passes of an earlier WRITE.
+  // drive_request fails the run if it cannot send the item in that cycle.
+  task automatic wait_gap(int gap);
+    int deadline;
+    deadline = cycle + STEP_TIMEOUT;
+    while (request_queue.size() != 0) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("step %0d: item before a gap not sent after %0d cycles", step_index,
+                       STEP_TIMEOUT));
+    end
+    while (cycle < last_sent_cycle + gap - 1)
+      @(posedge clk);
+    gap_due = last_sent_cycle + gap;
   endtask
 
   task automatic load_expectations(int responses, int beats);

@@ -249,6 +249,9 @@
     req_header = '0;
     req_data = '0;
     req_byte_en = '0;
+    if (gap_due > 0 && cycle > gap_due)
+      fail($sformatf("step %0d: request due in cycle %0d not sent (credits %0d, fills %0d)",
+                     step_index, gap_due, req_credits, fill_queue.size()));
     if (!req_active)
       return;
 
@@ -270,6 +273,11 @@
     if (!send_enable || request_queue.size() == 0 || req_credits == 0)
       return;
     item = request_queue.pop_front();
+    if (gap_due > 0 && cycle != gap_due)
+      fail($sformatf("step %0d: request sent in cycle %0d, due in %0d", step_index, cycle,
+                     gap_due));
+    gap_due = 0;
+    last_sent_cycle = cycle;
     req_valid = 1'b1;
     req_header = item.header;
     req_data = item.data;

@@ -77,6 +77,8 @@
   int req_credits;
   int fill_credits;
   bit send_enable;
+  int last_sent_cycle;
+  int gap_due;                    // cycle in which the next request must go, or 0
 
   int rsp_capacity;
   int rsp_mode;
@@ -250,6 +252,8 @@
     req_credits = 0;
     fill_credits = 0;
     send_enable = 1'b1;
+    last_sent_cycle = 0;
+    gap_due = 0;
     rsp_capacity = RESPONSE_CREDITS_MAX;
     rsp_mode = RSP_FREE;
     rsp_announce = 0;

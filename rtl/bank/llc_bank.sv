@@ -526,6 +526,7 @@ module llc_bank #(
   logic [7:0]   tag_error;
   logic [7:0]   tag_double;
   logic [231:0] tag_fixed;
+  logic         tag_owned;
   logic         tag_push;
   logic [287:0] tag_push_row;
 
@@ -542,11 +543,14 @@ module llc_bank #(
     .clear_set    (clear_set),
     .lookup_set   (l1_set),
     .lookup_tag   (l1_tag),
+    .lookup_way   (l1_way),
+    .lookup_domain (l1_domain),
     .entries      (tag_entries),
     .equal        (tag_equal),
     .error        (tag_error),
     .double       (tag_double),
     .fixed        (tag_fixed),
+    .owned        (tag_owned),
     .push         (tag_push),
     .push_set     (l2_set),
     .push_row     (tag_push_row),
@@ -616,7 +620,12 @@ module llc_bank #(
   logic [1:0]  response_kind;
   logic        response_decode;
 
-  assign kill = replay;
+  logic        flush;
+  logic        memory_room;
+
+  assign kill = flush;
+  assign memory_room = (mem_header_count < ($clog2(MEM_HEADERS+1))'(MEM_HEADERS))
+                     & (mem_line_count < ($clog2(MEM_LINES+1))'(MEM_LINES));
 
   llc_bank_lookup u_lookup (
     .clk                   (clk),
@@ -641,6 +650,7 @@ module llc_bank #(
     .tag_error             (tag_error),
     .tag_double            (tag_double),
     .tag_fixed             (tag_fixed),
+    .tag_owned             (tag_owned),
     .set_ages              (set_ages),
     .set_order             (set_order),
     .set_flag              (set_flag),
@@ -650,7 +660,9 @@ module llc_bank #(
     .stale_clear           (stale_clear),
     .inject_tag_single     (inject_tag_single),
     .inject_tag_double     (inject_tag_double),
+    .memory_room           (memory_room),
     .replay                (replay),
+    .flush                 (flush),
     .double_error          (double_error),
     .tag_push              (tag_push),
     .tag_push_row          (tag_push_row),
@@ -697,6 +709,7 @@ module llc_bank #(
   logic [63:0] read_header;
   logic [63:0] victim_header;
   logic [63:0] request_header;
+  logic        request_poison_any;             // merged line of a second pass whose way was lost
   logic [63:0] clean_header;
   logic        clean_live;
   logic        mem_first;
@@ -712,7 +725,8 @@ module llc_bank #(
   assign read_header = {1'b0, 1'b0, 4'd0, mem_reserved, mem_reserved ? victim_way : 3'd0,
                         request_id[l2_request_index], l2_tag, l2_set, 3'd0, l2_domain, MEM_READ};
   assign victim_header = {1'b0, 1'b0, 4'd0, 1'b0, 3'd0, 16'd0, victim_tag, l2_set, 3'd0, victim_domain, MEM_WRITEBACK};
-  assign request_header = {1'b0, 1'b0, 4'd0, 1'b0, 3'd0, 16'd0, l2_tag, l2_set, 3'd0, l2_domain,
+  assign request_poison_any = l2_pass2 & (|request_poison[l2_request_index]);
+  assign request_header = {1'b0, request_poison_any, 4'd0, 1'b0, 3'd0, 16'd0, l2_tag, l2_set, 3'd0, l2_domain,
                            mem_partial ? MEM_WRITE_PARTIAL : MEM_WRITEBACK};
   assign clean_header = {1'b0, 1'b0, 4'd0, 1'b0, 3'd0, 16'd0, clean_tag, l2_set, 3'd0, clean_domain, MEM_WRITEBACK};
   assign clean_live = l2_valid & l2_clean;

@@ -26,6 +26,7 @@ module llc_bank_lookup (
   input  logic [7:0]    tag_error,
   input  logic [7:0]    tag_double,
   input  logic [231:0]  tag_fixed,
+  input  logic          tag_owned,
   input  logic [23:0]   set_ages,
   input  logic [27:0]   set_order,
   input  logic          set_flag,
@@ -37,9 +38,11 @@ module llc_bank_lookup (
   input  logic          stale_clear,
   input  logic          inject_tag_single,
   input  logic          inject_tag_double,
+  input  logic          memory_room,           // a header slot and a line slot are free
 
   // Replay
   output logic          replay,
+  output logic          flush,                 // L1 and L0 are dropped
   output logic          double_error,
 
   // Tag write
@@ -229,6 +232,21 @@ module llc_bank_lookup (
   assign fill_match = op_reserved & (|(way_select & pending & equal & ~(secure ^ {8{op_domain}})));
   assign fill_install = fill_match & (|(way_select & guide));
 
+  // SECOND PASS WAY
+  // A double tag error can free the way between the passes for another
+  // request. The second pass then writes nothing and sends its line to
+  // memory. The check comes registered from L1 and is only replaced when the
+  // operation one cycle ahead wrote this way.
+  logic way_changed;
+  logic last_owned;
+  logic pass2_write;
+  logic pass2_lost;
+
+  assign way_changed = same & (|(way_select & last_modified));
+  assign last_owned = |(way_select & pending & equal & ~(secure ^ {8{op_domain}}));
+  assign pass2_write = op_pass2 & (way_changed ? last_owned : tag_owned);
+  assign pass2_lost = op_pass2 & ~pass2_write;
+
   // STALE SET
   logic       stale;
   logic [7:0] stale_way;
@@ -239,13 +257,23 @@ module llc_bank_lookup (
   // TAG CHECK
   logic checked;
   logic any_error;
+  logic check_replay;
   logic live;
 
   assign checked = op_lookup | op_pass2 | op_fill;
   assign any_error = checked & (|error);
   assign double_error = checked & (|double);
-  assign replay = op_valid & (any_error | stale);
-  assign live = op_valid & ~replay;
+  assign check_replay = op_valid & (any_error | stale);
+  assign live = op_valid & ~check_replay;
+
+  // A second pass reserves no memory-side room at L0, since only a lost way
+  // needs it. A lost second pass drops L1 and L0, whose reservations did not
+  // count its WRITEBACK, and is replayed while the memory side is full.
+  logic pass2_retry;
+
+  assign pass2_retry = live & pass2_lost & ~memory_room;
+  assign replay = check_replay | pass2_retry;
+  assign flush = replay | (live & pass2_lost);
 
   // OUTCOME
   logic lookup_live;
@@ -306,7 +334,7 @@ module llc_bank_lookup (
   logic [7:0] new_tag;
 
   assign select_reserve = ((read_miss & has_victim) | (allocate & victim_dirty)) ? victim : 8'd0;
-  assign select_install_dirty = ((allocate & ~victim_dirty) ? victim : 8'd0) | (op_pass2 ? way_select : 8'd0);
+  assign select_install_dirty = ((allocate & ~victim_dirty) ? victim : 8'd0) | (pass2_write ? way_select : 8'd0);
   assign select_install_clean = (op_fill & fill_install) ? way_select : 8'd0;
   assign select_clear_pending = (op_fill & fill_match & ~fill_install) ? way_select : 8'd0;
   assign select_set_dirty = (write_lookup & op_full) ? (qualified_hit & ~dirty) : 8'd0;
@@ -463,7 +491,7 @@ module llc_bank_lookup (
   assign victim_domain = victim_entry[1];
   assign mem_victim_writeback = live & ((read_miss & has_victim) | allocate) & victim_dirty;
   assign mem_read = live & read_miss;
-  assign mem_request_writeback = live & full_miss & ~has_victim;
+  assign mem_request_writeback = live & ((full_miss & ~has_victim) | (pass2_lost & memory_room));
   assign mem_partial = live & write_lookup & ~op_full & ~hit;
   assign mem_reserved = has_victim;
 
@@ -471,14 +499,14 @@ module llc_bank_lookup (
   assign respond = live & ((read_lookup & hit)
                          | (write_lookup & op_full & ~(allocate & victim_dirty))
                          | (write_lookup & ~op_full & ~hit)
-                         | op_pass2 | op_fill | op_config);
+                         | (op_pass2 & ~pass2_retry) | op_fill | op_config);
   assign response_kind = op_config ? RSP_CFG_DATA : ((op_lookup & ~op_write) | op_fill) ? RSP_DATA : RSP_ACK;
   assign response_decode = read_lookup & hit;
 
   // ENTRY OUTCOME
   assign merge_wait = live & write_lookup & ~op_full & hit;
   assign pass2_ready = live & allocate & victim_dirty;
-  assign done = live & ~merge_wait & ~pass2_ready;
+  assign done = live & ~merge_wait & ~pass2_ready & ~pass2_retry;
 
   // STALE SET CLEAN
   assign clean_start = flag_write & (|(stale_way & dirty));

@@ -16,11 +16,14 @@ module llc_bank_tag_array #(
   // L1 stage
   input  logic [5:0]    lookup_set,
   input  logic [24:0]   lookup_tag,
+  input  logic [2:0]    lookup_way,
+  input  logic          lookup_domain,
   output logic [287:0]  entries,
   output logic [7:0]    equal,
   output logic [7:0]    error,
   output logic [7:0]    double,
   output logic [231:0]  fixed,
+  output logic          owned,                 // the way is pending with the tag and domain
 
   // L2 write
   input  logic          push,
@@ -153,6 +156,21 @@ module llc_bank_tag_array #(
     assign row_equal[way] = row[way*36+4 +: 25] == lookup_tag;
   end
 
+  // SECOND PASS WAY
+  // Checked here, a cycle ahead of its use, to keep it off the L2 paths.
+  logic [7:0] row_pending;
+  logic [7:0] row_domain;
+  logic [7:0] lookup_select;
+  logic       row_owned;
+
+  for (genvar way = 0; way < 8; way++) begin : g_owned
+    assign row_pending[way] = row[way*36];
+    assign row_domain[way] = row[way*36+1] == lookup_domain;
+  end
+
+  assign lookup_select = 8'd1 << lookup_way;
+  assign row_owned = |(lookup_select & row_pending & row_domain & row_equal);
+
   // L2 REGISTERS
   always_ff @(posedge clk) begin
     entries <= row;
@@ -160,6 +178,7 @@ module llc_bank_tag_array #(
     error <= row_error;
     double <= row_double;
     fixed <= row_fixed;
+    owned <= row_owned;
   end
 
 endmodule

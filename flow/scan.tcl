@@ -102,8 +102,10 @@ proc llc_scan_order {chains max_length far_edge} {
 # CHAIN STITCH
 # scan_in[k] feeds the first SI of chain k, each QN feeds the next SI, and
 # the last QN drives scan_out[k]. The tie cell that held an unused scan
-# output low is removed.
-proc llc_scan_stitch {order} {
+# output low is removed. With a buffer master given, the port is driven
+# through a buffer placed at the pin, as a port buffer would be, since the
+# ports are stitched after the flow buffered the others.
+proc llc_scan_stitch {order {port_buffer ""}} {
   set block [ord::get_db_block]
   set chain 0
 
@@ -134,10 +136,35 @@ proc llc_scan_stitch {order} {
       $port disconnect
       llc_remove_tie $old
     }
-    $port connect [llc_flop_output $previous]
+    if {$port_buffer eq ""} {
+      $port connect [llc_flop_output $previous]
+    } else {
+      llc_buffer_port $port [llc_flop_output $previous] $port_buffer
+    }
     incr chain
   }
   puts "llc_scan_stitch: $chain chains of up to [tcl::mathfunc::max {*}[lmap flops $order {llength $flops}]] flops"
+}
+
+proc llc_buffer_port {port net master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no buffer master $master_name"
+  }
+  set name [string map {[ _ ] ""} [$port getName]]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+
+  set core [$block getCoreArea]
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 proc llc_flop_output {flop} {

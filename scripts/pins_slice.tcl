@@ -104,9 +104,11 @@ set placed [concat $request $response]
 # MEMORY-SIDE AND GLOBAL PINS
 # Clock, reset and mode pins sit in the middle of the south edge, where the
 # channel between the two centre columns leads up to the clock mux.
+# mem_ready joins them, since it arrives late and selects in the hub.
 set global_pins [concat [ports_matching $ports scan_clk] [ports_matching $ports clk] \
+  [ports_matching $ports mem_ready] \
   [ports_matching $ports rst_n] [ports_matching $ports test_mode] [ports_matching $ports scan_en]]
-set memory [concat [ports_matching $ports mem_ready] [ports_matching $ports mem_active] \
+set memory [concat [ports_matching $ports mem_active] \
   [ports_matching $ports mem_valid] [ports_matching $ports mem_header*] [ports_matching $ports mem_data*]]
 set half [expr {[llength $memory] / 2}]
 set south_pins [concat [lrange $memory 0 [expr {$half - 1}]] $global_pins [lrange $memory $half end]]

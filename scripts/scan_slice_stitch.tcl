@@ -58,9 +58,11 @@ proc slice_scan_order {chains max_length sync_pattern} {
 }
 
 # CHAINS
-# 36 chains of at most 300 flops, none of them entering a bank.
+# 36 chains of at most 300 flops, none of them entering a bank. The last
+# flop of a chain can lie 400 um from its edge pin, so each scan output
+# leaves through a buffer at the pin.
 set order [slice_scan_order 36 300 $::env(SLICE_SYNC_PATTERN)]
-llc_scan_stitch $order
+llc_scan_stitch $order BUFx4_ASAP7_75t_R
 
 # SUPPLIES
 # Timing-driven placement adds buffers with their supply pins open.

@@ -65,10 +65,11 @@ export PLACE_DENSITY = 0.45
 export SLICE_CLOCK_MUX_PATTERN ?= *u_clock_mux*
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/place_slice_clock_root.tcl
 
-# SCAN
-# Chains are stitched by location once the cells have their global places.
+# PORT BUFFERS AND SCAN
+# Once the cells have their global places, the edge pins' buffers move in
+# front of their pins and the chains are stitched by location.
 export SLICE_SYNC_PATTERN = *u_sync.*
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_slice_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/llc_slice/global_place_done.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
 
 # REPORTS

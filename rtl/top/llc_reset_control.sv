@@ -6,7 +6,8 @@ module llc_reset_control
   input  logic                  rst_n,
   input  logic [BANKS-1:0]      bank_ready,
   output logic                  run,
-  output logic                  active,
+  output logic                  req_active,
+  output logic                  mem_active,
   output logic [BANKS-1:0]      bank_rst_n,
   output logic [EPOCH_BITS-1:0] epoch,
   output logic [EPOCH_BITS-1:0] epoch_next    // value after the coming edge
@@ -59,12 +60,26 @@ module llc_reset_control
   end
 
   // PORT ACTIVITY
+  // The hub's run and each of the two port pins take copies of one
+  // register, so that each copy can be placed at its own load. The keep
+  // attribute stops synthesis from merging them.
+  logic active;
+  logic active_next;
+
+  assign active_next = !rst_sync_n ? 1'b0 : (active | (released & &bank_ready));
+
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      active <= 1'b0;
-    end else if (released && &bank_ready) begin
-      active <= 1'b1;
-    end
+    active <= active_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    req_active <= active_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    mem_active <= active_next;
   end
 
   // The hub is held in reset until the ports are active, so no bank output

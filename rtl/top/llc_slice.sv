@@ -47,7 +47,6 @@ module llc_slice
 
   // RESET AND ACTIVITY
   logic run;
-  logic active;
   logic [BANKS-1:0] bank_rst_n;
   logic [BANKS-1:0] bank_ready;
   logic [EPOCH_BITS-1:0] epoch;
@@ -58,14 +57,12 @@ module llc_slice
     .rst_n      (rst_n),
     .bank_ready (bank_ready),
     .run        (run),
-    .active     (active),
+    .req_active (req_active),
+    .mem_active (mem_active),
     .bank_rst_n (bank_rst_n),
     .epoch      (epoch),
     .epoch_next (epoch_next)
   );
-
-  assign req_active = active;
-  assign mem_active = active;
 
   // REQUEST STEERING
   logic [BANKS-1:0] bus_valid;

@@ -41,6 +41,78 @@ slice-synth:
 slice-place:
 	$(MAKE) -f flow/llc_slice/Makefile place
 
+# SIGN-OFF BUILD (outside CI)
+# Both levels from their sources to GDS, then the command at each level and
+# the project's own checks. Every step runs, and the target fails at the end
+# if any of them failed. The times go to build/signoff_times.txt.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff slice-gds
+slice-gds:
+	$(MAKE) -j1 -f flow/llc_slice/Makefile NUM_CORES=$(NUM_CORES) finish
+
+signoff:
+	rm -rf build/llc_bank build/llc_slice
+	status=0; date +"start %s" > build/signoff_times.txt; \
+	$(MAKE) bank-gds || status=1; date +"bank %s" >> build/signoff_times.txt; \
+	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) slice-gds || status=1; date +"slice %s" >> build/signoff_times.txt; \
+	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	date +"commands %s" >> build/signoff_times.txt; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) check-targets || status=1; \
+	date +"end %s" >> build/signoff_times.txt; \
+	exit $$status
+
 # PROTOCOL MODELS (outside CI)
 model:
 	bash model/murphi/run.sh build/murphi
+
+# SCAN SHIFT SIMULATION
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift.sh $(BANK_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
+
+# FOUR-STATE RESET SIMULATION
+RESET_SIM_DIR ?= build/reset_sim
+
+.PHONY: reset-sim
+reset-sim:
+	bash scripts/reset_sim.sh $(RESET_SIM_DIR)
+
+# TARGETS THAT SIGNOFF DOES NOT MEASURE
+# Both levels are read even when the first one misses.
+BANK_FINAL_ODB ?= $(BANK_RESULTS)/6_final.odb
+SLICE_FINAL_ODB ?= $(SLICE_RESULTS)/6_final.odb
+
+.PHONY: check-targets
+check-targets:
+	status=0; \
+	$(PYTHON) scripts/check_targets.py --level llc_bank --odb $(BANK_FINAL_ODB) || status=1; \
+	$(PYTHON) scripts/check_targets.py --level llc_slice --odb $(SLICE_FINAL_ODB) || status=1; \
+	exit $$status
+
+# FLAT TIMING
+# Both levels' netlists and SPEF in one design, one sta session for each
+# corner and mode. Every run is reported before a setup miss at SS or a hold
+# miss at either corner fails the target.
+FLAT_TIMING_DIR ?= build/flat_timing
+STA ?= sta
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_TIMING_DIR)
+	rm -f $(FLAT_TIMING_DIR)/flat_timing_summary.rpt
+	for corner in slow fast; do \
+		for mode in func shift; do \
+			LLC_FLAT_CORNER=$$corner LLC_FLAT_MODE=$$mode LLC_FLAT_DIR=$(FLAT_TIMING_DIR) \
+			$(STA) -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
+				> $(FLAT_TIMING_DIR)/flat_timing_$${corner}_$$mode.log 2>&1 \
+				|| { tail -n 5 $(FLAT_TIMING_DIR)/flat_timing_$${corner}_$$mode.log; exit 1; }; \
+			grep '^SUMMARY' $(FLAT_TIMING_DIR)/flat_timing_$${corner}_$$mode.rpt >> $(FLAT_TIMING_DIR)/flat_timing_summary.rpt; \
+		done; \
+	done
+	cat $(FLAT_TIMING_DIR)/flat_timing_summary.rpt
+	! grep -q ' MISS ' $(FLAT_TIMING_DIR)/flat_timing_summary.rpt

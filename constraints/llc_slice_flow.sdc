@@ -10,7 +10,10 @@ source constraints/llc_slice_common.sdc
 source constraints/llc_slice_budget.sdc
 
 # SHIFT ENABLE
-# scan_en is held in the functional mode and meets scan_clk in shift mode.
-# Here it meets clk, so it is given the whole period to reach the banks and
-# the scan flops, and repair does not build its tree for a 470 ps budget.
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
+# scan_en is held in the functional mode and changes only in shift mode,
+# so here it is timed against scan_clk with the shift mode's budget. Against
+# clk, repair would build its tree to every scan flop and bank for a
+# functional budget that no mode has.
+unset_input_delay -clock clk [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]

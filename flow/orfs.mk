@@ -33,11 +33,23 @@ BANK_VIEWS_DIR ?= $(PROJECT_DIR)/build/llc_bank/abstract
 bank-cts:
 	$(BANK_FLOW) cts
 
-# One openroad session for each corner.
+# One openroad session for each corner. A routed bank's views read its
+# extracted parasitics.
+BANK_VIEWS_SPEF ?=
+
 bank-views:
 	mkdir -p $(BANK_VIEWS_DIR)
 	cd $(PROJECT_DIR) && for corner in slow fast typical; do \
+		$(if $(BANK_VIEWS_SPEF),LLC_VIEW_SPEF=$(BANK_VIEWS_SPEF)) \
 		LLC_VIEW_CORNER=$$corner LLC_VIEW_ODB=$(BANK_VIEWS_ODB) LLC_VIEW_DIR=$(BANK_VIEWS_DIR) \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/llc_bank/write_views.tcl \
 		> $(BANK_VIEWS_DIR)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# ROUTED BANK
+.PHONY: bank-gds
+bank-gds:
+	$(BANK_FLOW) -j1 finish
+	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-views \
+		BANK_VIEWS_ODB=$(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base/6_final.odb \
+		BANK_VIEWS_SPEF=$(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base/6_final.spef

@@ -8,6 +8,9 @@ export PLATFORM        = asap7
 export BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/llc_bank/abstract
 export ADDITIONAL_LEFS = $(BANK_ABSTRACT)/llc_bank.lef
 export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/llc_bank_slow.lib
+export BANK_GDS ?= $(PROJECT_ROOT)/build/llc_bank/results/asap7/llc_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -71,6 +74,18 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/place_slice_clock_root.tcl
 export SLICE_SYNC_PATTERN = *u_sync.*
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/llc_slice/global_place_done.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
+
+# CLOCK TREE
+# Timing repair waits for the hook, which reads the SDC again so that the
+# port budgets count from the built tree. The banks' clock pins are sinks
+# whose insertion delay comes from their Liberty view.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/llc_slice/cts_wires.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/llc_slice/cts_repair.tcl
+export LLC_FLOW_SDC = $(SLICE_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export LLC_SLVT_PERCENT = 32
 
 # REPORTS
 export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,59 @@
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only now. SDC_FILE is unset in this stage, so the flow's SDC comes
+# in under a name of its own.
+set ::clock_tree_built 1
+source $::env(LLC_FLOW_SDC)
+estimate_parasitics -placement
+
+puts [format "mean register clock arrival %.1f ps" [mean_clock_arrival clk slow]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "%s/clk %.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
+  }
+}
+report_clock_skew
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+if {$::env(CTS_SNAPSHOTS)} {
+  save_progress 4_1_tree
+}
+
+# TIMING REPAIR
+repair_timing_helper -setup -repair_tns 10 -max_iterations 1000
+repair_timing_helper -hold
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# SLVT SHARE
+# Taps and the banks are left out of the count.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $cells}]
+puts [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells $share]
+if {$share > $::env(LLC_SLVT_PERCENT)} {
+  save_progress 4_1_error
+  error [format "SLVT share %.1f%% exceeds %s%%" $share $::env(LLC_SLVT_PERCENT)]
+}

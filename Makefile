@@ -16,8 +16,8 @@ test:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_slice
-	signoff run signoff/llc_bank.toml --only lock,design,bench -j 6 --out build/signoff/ci_bank
+	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_slice
+	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage -j 6 --out build/signoff/ci_bank
 
 ci-flow:
 	$(MAKE) bank-gpl NUM_CORES=8

@@ -30,3 +30,7 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The top's last reset register stands next to the rst_n pin, so the
+# reset's tree inside the bank gets the rest of the period.
+set_input_delay {*}$outside -max [expr {0.15 * [get_property [get_clocks $bank_clock] period]}] [get_ports rst_n]

@@ -182,12 +182,25 @@ For trial B's bank (w = 295.5 um, h = 182.5 um) this gives about 1,222 x
   unregistered 2:1 pre-merge of its two banks in the spine.
 - Request and response pins lie on the north edge above the hub on M7,
   routed over the north banks, which use M1 to M6. Memory-side pins lie on
-  the south edge below the hub. Bank scan pins lie over each bank's far
-  edge, and the top's own chains use the west and east edges.
+  the south edge below the hub, with ``mem_ready`` beside the clock pins
+  at mid-width. Bank scan pins lie over each bank's far edge, and the
+  top's own chains use the west and east edges.
+- Nothing can be placed over a bank, so the port buffers of the north and
+  south pins stand in the 13 um strips between the banks and the die edge,
+  in front of their pins. The wire over a bank then runs between two
+  buffers and never carries the port's load.
 - In the bank, the data and check macros stand in mirrored pairs along the
-  far edge, with their pins facing a shared channel that holds the decode
-  lanes. The tag and counter macros sit mid-bank beside the set-state
-  flops, and the pipeline and queues lie along the spine edge.
+  far edge, with their pins facing a shared channel. A pair holds the same
+  128 bits of both way groups, so the group select and the write data stay
+  under the pair. With the two groups side by side instead, the routes of
+  one group's lines to the middle of the bank ran over the other macros on
+  M6, the only free horizontal layer there, and a trial global route
+  overflowed by 16,000. The tag macros sit mid-bank, 40 um apart around the
+  compare logic and the set-state flops, with the counter file beside
+  them. The pipeline and queues lie along the spine edge.
+- The request channel's single-bit bank pins (``req_credit``,
+  ``req_fill_credit``, ``req_valid``) end the request run next to the
+  controls, nearer the hub in every bank copy.
 
 Clocks
 ------
@@ -218,7 +231,8 @@ interface           input      output     load    driver
 ``req_``, ``rsp_``  470 ps     530 ps     4 fF    BUFx4_ASAP7_75t_R
 ``mem_``            640 ps     640 ps     8 fF    BUFx4_ASAP7_75t_R
 other slice ports   40%        45%        4 fF    BUFx4_ASAP7_75t_R
-bank ports          65%        65%        4 fF    BUFx4_ASAP7_75t_R
+bank ``rst_n``      15%        -          -       BUFx4_ASAP7_75t_R
+other bank ports    65%        65%        4 fF    BUFx4_ASAP7_75t_R
 ==================  =========  =========  ======  ===================
 
 At the slice ports these leave 671 ps for a request input to reach the
@@ -231,7 +245,11 @@ output FIFO absorbs the lines already granted.
 Bank pins are registered on both sides. With 65% of the period outside
 the bank, a far bank's bus has about 760 ps from the hub's register,
 across the spine and a pre-merge, to the bank's pin, and the bank keeps
-376 ps for its pin-to-register and register-to-pin paths.
+376 ps for its pin-to-register and register-to-pin paths. The reset is
+the exception. Its last register at the top stands next to each bank's
+``rst_n`` pin, so 15% (176 ps) outside covers that register and a short
+wire, and the bank keeps the rest of the cycle for the reset's tree to
+several thousand flops.
 
 Power and test
 --------------

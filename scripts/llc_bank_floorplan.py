@@ -18,7 +18,7 @@ SLICE_EXTRA_HEIGHT = 100.0 + 2 * 13.0
 
 SPINE_STRIP = 14.0           # pipeline and queue rows along the spine edge
 BACK_GAP = 2.16              # between the backs of two macro pairs
-TAG_CHANNEL = 16.0           # compare logic between the tag macros
+TAG_CHANNEL = 40.0           # compare logic, and the far row's centre lines on their way south
 COUNTER_GAP = 10.0           # counter logic between tag and counter macros
 
 
@@ -94,22 +94,24 @@ def main():
     utilization = (macro_area + cell_area + taps) / core_area
 
     # FAR EDGE ROW
-    # Five mirrored pairs, pins facing a channel inside each pair. The check
-    # pair sits in the middle, between the two data groups.
+    # Five mirrored pairs, pins facing a channel inside each pair. A pair
+    # holds the same 128 bits of both groups (ranks k and k + 4), so that the
+    # group select and the write data stay under their pair and no line has
+    # to cross a macro on M6. The check pair sits in the middle.
     data_width, data_height, _ = macros["fakeram_256x128"]
     check_width, check_height, _ = macros["fakeram_256x64"]
     row_width = core[2] - core[0]
     channel = (row_width - 8 * data_width - 2 * check_width - 4 * BACK_GAP) / 5
     if channel < 12.0:
         sys.exit(f"error: {channel:.1f} um channels in the far edge row leave no room for hold buffers")
-    pairs = [("fakeram_256x128", 0), ("fakeram_256x128", 2), ("fakeram_256x64", 0),
-             ("fakeram_256x128", 4), ("fakeram_256x128", 6)]
+    pairs = [("fakeram_256x128", 0, 4), ("fakeram_256x128", 1, 5), ("fakeram_256x64", 0, 1),
+             ("fakeram_256x128", 2, 6), ("fakeram_256x128", 3, 7)]
     slots = []
     x = core[0]
-    for master, first in pairs:
+    for master, west, east in pairs:
         width, height, _ = macros[master]
-        slots.append((master, first, x, core[3] - height, "MY"))
-        slots.append((master, first + 1, x + width + channel, core[3] - height, "R0"))
+        slots.append((master, west, x, core[3] - height, "MY"))
+        slots.append((master, east, x + width + channel, core[3] - height, "R0"))
         x += 2 * width + channel + BACK_GAP
 
     # MID-BANK

@@ -14,6 +14,14 @@ sdc = ["constraints/llc_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/llc_bank_shift.sdc"]
 
+# The top's last reset register stands next to each bank's rst_n pin.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "shift"]
+input_pct = [0.0, 15.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Bank pins are registered on both sides, and 65% of the period is left to
 # the hub's logic and the spine's wires outside the bank.
 [[timing.port]]

@@ -62,3 +62,4 @@ export LLC_SLVT_PERCENT = 32
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route_layers.tcl

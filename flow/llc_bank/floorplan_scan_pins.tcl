@@ -15,6 +15,13 @@ set low 1.08
 set high [expr {$die_width - 1.08}]
 
 set request [llc_ports req_]
+
+# The request channel's single-bit pins end its run next to the controls,
+# toward the east end, which faces the hub in every bank copy. The credits
+# then reach the hub's bus decision over the least wire.
+set request_singles [llc_ports req_credit req_fill_credit req_valid]
+set request [concat [lsearch -all -inline -not -regexp $request {^req_(credit|fill_credit|valid)$}] \
+  $request_singles]
 set response [llc_ports rsp_]
 set memory [llc_ports mem_]
 set control [llc_ports cfg_ rst_n test_mode scan_en]

@@ -27,6 +27,10 @@ module                     function
 ``llc_request_fifo``       request FIFO, with its head for the next cycle
 ``llc_fill_buffer``        four fill entries, any of which may go next,
                            chosen one cycle ahead
+``llc_bypass_decision``    whether the transfer at the request ports goes
+                           straight to the bus
+``llc_bus_word_select``    one 64-bit word of the bus register's input with
+                           its own copy of the bypass decision and fill pick
 ``llc_config_decoder``     way guides, error injection register, drain
 ``llc_response_arbiter``   round robin over the banks and the ACKs, line mux,
                            response register and response credits
@@ -150,6 +154,25 @@ registered choice. Two facts keep the look-ahead short:
 * ``llc_round_robin_pick`` blocks each request with a mask that depends
   only on the last pick, so a late request bit passes a single AND-OR
   level.
+
+The port header arrives last, so everything else is reduced first to one
+go bit per bank for each class. A fill to a bank would go if the fill
+buffer is empty after the edge and the bank has a free fill entry. A
+request would go if the FIFO is empty, no buffered fill goes and the bank
+has a free request entry. The header then only selects its bank's bit,
+qualified by its opcode and, for a fill, by the epoch compare. The FIFO
+head needs no header term, because a fill that bypasses can only meet a
+FIFO send and the port select overrides it.
+
+Each 64-bit word of the bus, with its eight byte enables and one header
+byte, has its own copy of the bypass decision and of the fill pick in
+``llc_bus_word_select``. The module is kept as a hierarchy, because
+synthesis would otherwise merge the eight copies back into one select that
+drives all 640 bits. Inside it, the port data and the buffered sources meet
+in one kept 2:1 select in front of the register. The copies and that
+select cost about 2,500 cells in the flow's synthesis of the slice top
+(35,769 cells with a single select, 38,232 with the eight words, banks as
+black boxes).
 
 The bus is zero when nothing is sent, as before, and a reset empties every
 source, so no transfer is chosen for the cycle after a reset edge.

@@ -16,6 +16,9 @@ module llc_fill_buffer
   output logic                  send_next,
   output logic                  send_written_next,  // the pushed fill goes next
   output logic [ENTRIES-1:0]    send_entry_next,    // a stored fill goes next
+  output logic [ENTRIES-1:0]    eligible_next,
+  output logic [ENTRIES-1:0]    last_pick_next,
+  output logic [ENTRIES-1:0]    written,            // the entry that the push fills
   output logic [ENTRIES-1:0][63:0]          entry_header,
   output logic [ENTRIES-1:0][LINE_BITS-1:0] entry_data
 );
@@ -27,7 +30,6 @@ module llc_fill_buffer
   logic [ENTRIES-1:0] last_pick;
   logic [ENTRIES-1:0] free_slot;
   logic [ENTRIES-1:0] valid_next;
-  logic [ENTRIES-1:0] last_pick_next;
 
   assign send = |picked;
 
@@ -70,8 +72,6 @@ module llc_fill_buffer
   // The entry to send is chosen from the entries and the bank rooms as
   // they will be after this edge, and registered with the bus. A fill
   // pushed now can be chosen, so its data comes from the input register.
-  logic [ENTRIES-1:0] written;
-  logic [ENTRIES-1:0] eligible_next;
   logic [ENTRIES-1:0] pick_next;
 
   assign written = push ? free_slot : '0;

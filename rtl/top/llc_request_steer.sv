@@ -136,16 +136,12 @@ module llc_request_steer
   logic in_valid_next;
   logic [2:0] in_opcode_next;
   logic [BANK_BITS-1:0] in_bank_next;
-  logic in_fill_next;
-  logic in_request_next;
+  logic [EPOCH_BITS-1:0] in_epoch_next;
 
   assign in_valid_next = run & req_valid;
   assign in_opcode_next = req_header[HDR_OPCODE_LSB +: 3];
   assign in_bank_next = req_header[HDR_BANK_MSB:HDR_BANK_LSB];
-  assign in_fill_next = in_valid_next & (in_opcode_next == OP_FILL)
-                      & (req_header[HDR_EPOCH_MSB:HDR_EPOCH_LSB] == epoch_next);
-  assign in_request_next = in_valid_next
-                         & (in_opcode_next == OP_READ | in_opcode_next == OP_WRITE | in_opcode_next == OP_CFG_READ);
+  assign in_epoch_next = req_header[HDR_EPOCH_MSB:HDR_EPOCH_LSB];
 
   // FILL BUFFER
   localparam int FILL_ENTRIES = 4;
@@ -154,6 +150,9 @@ module llc_request_steer
   logic fill_buffer_send_next;
   logic fill_written_next;
   logic [FILL_ENTRIES-1:0] fill_entry_next;
+  logic [FILL_ENTRIES-1:0] fill_eligible_next;
+  logic [FILL_ENTRIES-1:0] fill_last_pick_next;
+  logic [FILL_ENTRIES-1:0] fill_written;
   logic [FILL_ENTRIES-1:0][63:0] fill_entry_header;
   logic [FILL_ENTRIES-1:0][LINE_BITS-1:0] fill_entry_data;
 
@@ -172,6 +171,9 @@ module llc_request_steer
     .send_next         (fill_buffer_send_next),
     .send_written_next (fill_written_next),
     .send_entry_next   (fill_entry_next),
+    .eligible_next     (fill_eligible_next),
+    .last_pick_next    (fill_last_pick_next),
+    .written           (fill_written),
     .entry_header      (fill_entry_header),
     .entry_data        (fill_entry_data)
   );
@@ -228,14 +230,35 @@ module llc_request_steer
   // Fills take the bus first. A request goes straight from the input
   // register only while the FIFO is empty, to keep requests in order. A
   // reset leaves every source empty, so nothing is chosen after it.
+  // Everything except the port header is reduced first to one go bit per
+  // bank and class, so the header only selects among them.
+  logic [BANKS-1:0] fill_go_next;
+  logic [BANKS-1:0] request_go_next;
+  logic head_ready_next;
   logic fill_bypass_next;
   logic request_bypass_next;
   logic fifo_send_next;
-  logic fill_on_bus_next;
-  logic from_input_next;
   logic [BANK_BITS-1:0] fill_buffer_bank_next;
   logic [BANKS-1:0] request_sent_next;
   logic [BANKS-1:0] fill_sent_next;
+
+  assign fill_go_next = fill_buffer_empty_next ? fill_room_next : '0;
+  assign request_go_next = (fifo_empty_next & ~fill_buffer_send_next) ? request_room_next : '0;
+  assign head_ready_next = ~fifo_empty_next & ~head_cfg_write_next & request_room_next[head_bank_next];
+
+  llc_bypass_decision u_decision (
+    .valid          (in_valid_next),
+    .opcode         (in_opcode_next),
+    .bank           (in_bank_next),
+    .epoch          (in_epoch_next),
+    .epoch_next     (epoch_next),
+    .fill_go        (fill_go_next),
+    .request_go     (request_go_next),
+    .fill_bypass    (fill_bypass_next),
+    .request_bypass (request_bypass_next)
+  );
+
+  assign fifo_send_next = head_ready_next & ~fill_buffer_send_next & ~fill_bypass_next;
 
   always_comb begin
     fill_buffer_bank_next = fill_written_next ? in_header[HDR_BANK_MSB:HDR_BANK_LSB] : '0;
@@ -243,14 +266,6 @@ module llc_request_steer
       fill_buffer_bank_next |= fill_entry_next[entry] ? fill_entry_header[entry][HDR_BANK_MSB:HDR_BANK_LSB] : '0;
     end
   end
-
-  assign fill_bypass_next = in_fill_next & fill_buffer_empty_next & fill_room_next[in_bank_next];
-  assign fill_on_bus_next = fill_bypass_next | fill_buffer_send_next;
-  assign fifo_send_next = ~fifo_empty_next & ~head_cfg_write_next & ~fill_on_bus_next
-                        & request_room_next[head_bank_next];
-  assign request_bypass_next = in_request_next & fifo_empty_next & ~fill_on_bus_next
-                             & request_room_next[in_bank_next];
-  assign from_input_next = fill_bypass_next | request_bypass_next;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_sent_next
     assign fill_sent_next[bank] = (fill_bypass_next & in_bank_next == BANK_BITS'(bank))
@@ -272,45 +287,50 @@ module llc_request_steer
   // The bus leaves registers. The sources never drive it together, and it
   // is zero when none does. A fill chosen from the buffer comes from its
   // entry, or from the input register when it is pushed in this cycle.
-  localparam int BUS_SOURCES = 3 + FILL_ENTRIES;
-
-  logic [BUS_SOURCES-1:0] bus_select;
-  logic [BUS_SOURCES-1:0][63:0] header_source;
-  logic [BUS_SOURCES-1:0][LINE_BITS-1:0] data_source;
+  // Each 64-bit word, with its byte enables and one header byte, has its
+  // own copy of the choice, to keep the port header's fan-out small.
   logic [63:0] bus_header_next;
   logic [LINE_BITS-1:0] bus_data_next;
   logic [63:0] bus_byte_en_next;
 
-  assign bus_select = {fifo_send_next, fill_entry_next, fill_written_next, from_input_next};
-  assign header_source = {head_header_next, fill_entry_header, in_header, req_header};
-  assign data_source = {head_data_next, fill_entry_data, in_data, req_data};
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    logic [FILL_ENTRIES-1:0][7:0] entry_header_byte;
+    logic [FILL_ENTRIES-1:0][63:0] entry_data_word;
 
-  llc_bus_select #(
-    .WIDTH   (64),
-    .SOURCES (BUS_SOURCES)
-  ) u_header_select (
-    .select (bus_select),
-    .source (header_source),
-    .out    (bus_header_next)
-  );
+    for (genvar entry = 0; entry < FILL_ENTRIES; entry++) begin : g_entry
+      assign entry_header_byte[entry] = fill_entry_header[entry][8*word +: 8];
+      assign entry_data_word[entry] = fill_entry_data[entry][64*word +: 64];
+    end
 
-  llc_bus_select #(
-    .WIDTH   (LINE_BITS),
-    .SOURCES (BUS_SOURCES)
-  ) u_data_select (
-    .select (bus_select),
-    .source (data_source),
-    .out    (bus_data_next)
-  );
-
-  llc_bus_select #(
-    .WIDTH   (64),
-    .SOURCES (2)
-  ) u_byte_en_select (
-    .select ({fifo_send_next, from_input_next}),
-    .source ({head_byte_en_next, req_byte_en}),
-    .out    (bus_byte_en_next)
-  );
+    llc_bus_word_select #(
+      .FILL_ENTRIES (FILL_ENTRIES)
+    ) u_select (
+      .input_valid    (in_valid_next),
+      .input_opcode   (in_opcode_next),
+      .input_bank     (in_bank_next),
+      .input_epoch    (in_epoch_next),
+      .epoch_next     (epoch_next),
+      .fill_go        (fill_go_next),
+      .request_go     (request_go_next),
+      .port_header    (req_header[8*word +: 8]),
+      .port_data      (req_data[64*word +: 64]),
+      .port_byte_en   (req_byte_en[8*word +: 8]),
+      .fill_eligible  (fill_eligible_next),
+      .fill_last_pick (fill_last_pick_next),
+      .fill_written   (fill_written),
+      .held_header    (in_header[8*word +: 8]),
+      .held_data      (in_data[64*word +: 64]),
+      .entry_header   (entry_header_byte),
+      .entry_data     (entry_data_word),
+      .head_ready     (head_ready_next),
+      .head_header    (head_header_next[8*word +: 8]),
+      .head_data      (head_data_next[64*word +: 64]),
+      .head_byte_en   (head_byte_en_next[8*word +: 8]),
+      .bus_header     (bus_header_next[8*word +: 8]),
+      .bus_data       (bus_data_next[64*word +: 64]),
+      .bus_byte_en    (bus_byte_en_next[8*word +: 8])
+    );
+  end
 
   always_ff @(posedge clk) begin
     bus_header <= bus_header_next;

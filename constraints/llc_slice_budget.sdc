@@ -19,8 +19,8 @@ set_output_delay {*}$outside -max 640 $memory_outputs
 set_output_delay {*}$outside -min 0 $memory_outputs
 
 # Test ports, the slice's own chains and the banks', 40% of the period in
-# and 45% out.
-set test_inputs [get_ports {test_mode scan_en scan_in* scan_bank_in*}]
+# and 45% out. scan_en takes its delay in each mode's own file.
+set test_inputs [get_ports {test_mode scan_in* scan_bank_in*}]
 set test_outputs [get_ports {scan_out* scan_bank_out*}]
 set_input_delay {*}$outside -max 470.4 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

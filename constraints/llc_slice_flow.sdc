@@ -14,6 +14,5 @@ source constraints/llc_slice_budget.sdc
 # so here it is timed against scan_clk with the shift mode's budget. Against
 # clk, repair would build its tree to every scan flop and bank for a
 # functional budget that no mode has.
-unset_input_delay -clock clk [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]

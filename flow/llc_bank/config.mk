@@ -62,4 +62,6 @@ export LLC_SLVT_PERCENT = 32
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route_layers.tcl
+export BANK_FLOW_DIR
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route_prepare.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -1,6 +1,19 @@
 # ROUTING CAPACITY
 # The platform holds back 25% of every layer for detailed routing. The far
-# row leaves M6 as the only horizontal layer over ten macros, and at 25% a
-# trial global route of the placed bank overflowed by 2,171 against 212 at
-# 15%, so the bank keeps back 15%.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# row leaves M6 as the only horizontal layer over ten macros. At 25% a trial
+# global route of the placed bank overflowed by 2,171 against 212 at 15%,
+# and at 15% the route after the tree still ended 48 over after 30
+# iterations, so the bank keeps back 12% and lets detailed routing clear
+# what is left.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.12
+
+# CLOCK RULES
+# With the double-spacing rule on the tree's root nets, the router takes
+# the rules off one net at a time and reroutes everything after each, which
+# did not end in 20 minutes here. The clock nets keep default width and
+# spacing instead.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

@@ -60,8 +60,12 @@ export SLICE_M7_STRAP_PITCH_UM = 10.8
 export SLICE_M7_STRAP_OFFSET_UM = 2.7
 
 # ROUTING LAYERS
+# A few global-route overflows left after ten iterations go on to detailed
+# routing, which clears them, instead of stopping the flow.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/llc_slice/global_route_prepare.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45

@@ -49,6 +49,8 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff slice-gds
 slice-gds:
+	$(MAKE) -j1 -f flow/llc_slice/Makefile NUM_CORES=$(NUM_CORES) cts
+	$(MAKE) -j1 -f flow/llc_slice/Makefile NUM_CORES=$(NUM_CORES) grt
 	$(MAKE) -j1 -f flow/llc_slice/Makefile NUM_CORES=$(NUM_CORES) finish
 
 signoff:

@@ -15,11 +15,14 @@ ORFS = $(MAKE) -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 RESULTS = $(WORK_HOME)/results/asap7/llc_slice/base
+
+$(RESULTS)/4_cts.odb:
+	$(ORFS) cts
 REPORTS = $(WORK_HOME)/reports/asap7/llc_slice/base
 BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/llc_bank/abstract
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: synth floorplan place clean report-placed picture
+.PHONY: synth floorplan place grt clean report-placed picture
 synth:
 	$(ORFS) synth
 
@@ -28,6 +31,11 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# The flow's global route stage stops on any overflow that its repair's
+# reroute leaves, so the slice's global route is the project's own.
+grt: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/llc_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Placed timing at the slow corner, congestion from a global route, and a
 # DEF for the picture.

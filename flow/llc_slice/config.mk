@@ -67,6 +67,11 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/llc_slice/global_route_prepare.tcl
 
+# DETAILED ROUTE
+# The spine's overflow leaves violations that more passes do not clear in
+# the time a pass through GDS has, so detailed routing stops after three.
+export DETAILED_ROUTE_END_ITERATION = 3
+
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export SLICE_CLOCK_MUX_PATTERN ?= *u_clock_mux*

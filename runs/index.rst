@@ -4,8 +4,7 @@ Runs
 Each row is one flow run that decided something. Slack is at SS in the
 functional mode, with placement parasitics, and with ideal clocks before
 the tree. Overflow is from a trial global route where one was made. A dash
-means the figure was not measured in that run. Nothing has been routed in
-detail yet, so no run has a DRC count.
+means the figure was not measured in that run.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +109,43 @@ detail yet, so no run has a DRC count.
      - -
      - -
      - this table
+   * - bank pairs (build/bank_b)
+     - M-1 fix (25e3444), far-row pairs hold both groups
+     - placement
+     - -126.4
+     - -18.8
+     - +23.0
+     - 2,171 (25%), 212 (15%)
+     - -
+     - -
+     - llc_bank_congestion.rst
+   * - bank pairs, tree
+     - as above, rst_n budget 15%
+     - clock tree
+     - -220.4
+     - -30.6
+     - -75.0 (SS, after 14,566 hold buffers)
+     - 48 (15%), 0 (5%)
+     - -
+     - -
+     - this table (flow log of the tree stage)
+   * - slice steps 1 to 3
+     - 39f2c00 to db5aed1
+     - placement
+     - -525 to -285
+     - -
+     - -
+     - -
+     - -
+     - -
+     - llc_slice_late_selects.rst
+   * - slice on the bank's tree views (build/slice_c)
+     - 0422d85
+     - placement, clock tree
+     - -536 placed; -560 after the tree, -288 during repair
+     - -622 after the tree
+     - -176 after the tree
+     - 293,247 (trial on the placed top)
+     - -
+     - -
+     - llc_slice_late_selects.rst

@@ -20,7 +20,22 @@ bank storage behind clock gates             identical on the bank's own
 request entries with shallow load enables   8 of 8 runs identical
 hub outputs and bus from registers          10 of 10 runs identical under
                                             the current testbench
+late selects and head gates (39f2c00)       10 of 10 identical
+activity pins on own registers (b551cb8)    10 of 10 identical
+bus decision per bank and word (db5aed1)    10 of 10 identical, and a
+                                            Yosys equivalence check of the
+                                            old and new steering proved
+                                            all 19,681 points
+M-1 fix in the bank (25e3444)               9 of 10 identical; ``errors``
+                                            differs from cycle 8112
 ==========================================  ===============================
+
+The M-1 fix is a change of function, not a restructuring. The first
+passing RTL overwrites a newer line in the case that the ``errors`` run
+now drives, and the fixed RTL sends that line to memory from cycle 8112,
+so that run differs as it must. The hub changes above were compared with
+the testbench from before the M-1 case, on which all ten runs of both
+sides agree.
 
 The script was seen to fail on a bad input: a copy of the tree whose
 memory-side mux wrote the inverted epoch into every READ gave::

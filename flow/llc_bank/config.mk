@@ -65,3 +65,7 @@ export MAX_ROUTING_LAYER = M6
 export BANK_FLOW_DIR
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route_prepare.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# The repair after global routing ran over 1,500 moves at -190 ps without
+# ending, so the tree stage's repair stands in this pass.
+export SKIP_INCREMENTAL_REPAIR = 1

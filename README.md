@@ -8,7 +8,7 @@ eight copies of one hardened partition, `llc_bank`, with 104 SRAM macros.
 This is revision A0. The specification is in `doc/interface.rst` and
 `doc/plan.rst`.
 
-![The placed slice: eight banks in two rows facing the spine, the keep-out in the spine at 30% of the width](runs/llc_slice_placed.png)
+![The slice after its clock tree: eight banks in two rows facing the spine, the hub at mid-width, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_tree.png)
 
 **The design is not signed off.** Both levels are synthesized at full size,
 placed on their designed floorplans and given clock trees. The bank is

@@ -278,14 +278,19 @@ At full rate a WRITE_PARTIAL therefore costs one idle cycle. ``mem_ready``
 reaches only hub registers in its cycle: the output FIFO's pointers, count
 and head register, and the grant registers and notice queues through the
 space check above. Every one of them has its next value formed for
-``mem_ready`` high and low, and ``mem_ready`` selects at the register.
+``mem_ready`` high and low, and ``mem_ready`` selects at the register
+through a kept 2:1 select (``llc_late_select``), so that synthesis cannot
+fold it back into the logic ahead.
 
-``mem_valid``, ``mem_header`` and ``mem_data`` come from registers. A head
-register is loaded on every edge with the entry that the read pointer will
-address, or with the beat pushed into that entry, so it always equals the
-entry at the read pointer, also while the FIFO is empty. A valid register
-is loaded with whether the FIFO will hold a beat. A beat stays offered
-until it moves. The beats pass a 2:1 pre-merge per column, as on the
+``mem_valid``, ``mem_header`` and ``mem_data`` come from registers. The
+head register always equals the entry at the read pointer, or the beat
+pushed into that entry. It loads the entry that the read pointer will
+address after a pop, through eight clock gates, and the gates hold it
+while a beat waits for ``mem_ready``. ``mem_ready`` therefore reaches
+eight gate enables and not the 576 data inputs. While the FIFO is empty
+both outcomes are the same entry, so the ports show the entry at the read
+pointer then too. A valid register is loaded with whether the FIFO will
+hold a beat. A beat stays offered until it moves. The beats pass a 2:1 pre-merge per column, as on the
 response path, before the bank and epoch insert.
 
 A bank does not know its own number, so it leaves the bank field of every

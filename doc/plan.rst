@@ -211,7 +211,15 @@ clock port, so its shift-mode constraints name ``scan_clk`` on its ``clk``
 port. The top's tree runs from the mux through the spine to each bank's
 clock pin near its centre, balanced against the bank's insertion delay
 from its abstract. SRAM clock pins hang on the register tree in both
-levels. Clock gates sit behind a wrapper, with their test enable on
+levels.
+
+In the first pass the bank's tree put its registers at a mean of 470 ps
+at SS, with the clock gates about 150 ps earlier. The bank's views carry
+that insertion as clock tree path arcs (326 to 570 ps), and the top's
+tree builder clocked the bank pins at about 505 ps and the top's own
+registers at a mean of 1,109 ps, so that both sides of a bank pin see
+nearly the same edge. The long trunk to the far banks sets the top's
+latency. Clock gates sit behind a wrapper, with their test enable on
 ``scan_en``.
 
 ``rst_n`` is asynchronous at the slice port, synchronized on the muxed

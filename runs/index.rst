@@ -149,3 +149,13 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_late_selects.rst
+   * - bank pairs, routing
+     - 25e3444
+     - detailed routing, stopped in iteration 3
+     - -220.4 (tree)
+     - -30.6 (tree)
+     - -75.0 (tree)
+     - 0 (5%)
+     - 8,796 after iteration 2
+     - -
+     - llc_bank_route.rst

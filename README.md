@@ -11,9 +11,11 @@ This is revision A0. The specification is in `doc/interface.rst` and
 ![The slice after its clock tree: eight banks in two rows facing the spine, the hub at mid-width, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_tree.png)
 
 **The design is not signed off.** Both levels are synthesized at full size,
-placed on their designed floorplans and given clock trees. The bank is
-routed in detail in this pass; the top is not. Neither level meets setup
-or hold at SS, and the top's spine overflows in global routing. Open items
+placed on their designed floorplans and given clock trees. The bank's
+global route has no overflow, but its detailed routing was stopped with
+8,796 violations after three iterations, and the top is not routed. No
+level has GDS or a whole `signoff` run yet. Neither level meets setup or
+hold at SS, and the top's spine overflows in global routing. Open items
 are listed in `signoff/pending`, and every run that decided something is in
 `runs/index.rst`.
 
@@ -47,7 +49,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
 | static IR drop | 1.5% bank, 1.0% top | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| DRC, LVS | clean | not run yet; the bank's router left 8,796 violations | `runs/llc_bank_route.rst` |
 | no unknown control output after reset | none | three outputs unknown from the first FILL (reset epoch) | `make reset-sim` |
 
 ## Open findings

@@ -112,8 +112,8 @@ means the figure was not measured in that run.
    * - bank pairs (build/bank_b)
      - M-1 fix (25e3444), far-row pairs hold both groups
      - placement
-     - -126.4
-     - -18.8
+     - -126.4; -19.5 with the 15% reset budget
+     - -18.8; -1.37 with it
      - +23.0
      - 2,171 (25%), 212 (15%)
      - -

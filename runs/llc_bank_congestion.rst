@@ -58,7 +58,9 @@ tree reaches several thousand synchronous resets. With the 65% port
 budget the bank kept 411 ps for it. The top's last reset register stands
 next to each bank's reset pin, so the bank's ``rst_n`` budget outside is
 now 15% (see *Timing budgets* in the plan), which the clock-tree stage
-reads.
+reads. Read again with that budget, the same placed database gives a WNS
+of -19.5 ps and a TNS of -1.37 ns, worst into the request entries'
+clock-gate enables.
 
 What was not checked
 --------------------

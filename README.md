@@ -29,7 +29,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -126.4 ps placed (goal -59); -220.4 ps after the tree | bank pairs, `runs/index.rst`, `runs/llc_bank_congestion.rst` |
+| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -19.5 ps placed (goal -59); -220.4 ps after the tree | bank pairs, `runs/index.rst`, `runs/llc_bank_congestion.rst` |
 | clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -536 ps placed, -286 ps after the tree and its repair | slice on the bank's tree views, `runs/llc_slice_late_selects.rst` |
 | hold | >= 0 at SS and FF | bank -75.0 ps, top -215.5 ps after the tree (SS) | same runs |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |

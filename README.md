@@ -35,7 +35,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
-| bank cells | about 27,000 (planned 54,000, size check 81,000) | 67,690 at synthesis before the M-1 fix | `runs/llc_bank_inputs.rst` |
+| bank cells | about 27,000 (planned 54,000, size check 81,000) | 68,032 at synthesis (commit 25e3444) | flow synthesis in build/bank_b, `runs/llc_bank_inputs.rst` for the history |
 | top cells | about 16,000 (planned 32,000) | 38,232 at synthesis after the bus restructure | `runs/llc_slice_late_selects.rst` |
 | SRAM macros | 104 | 104 | both syntheses |
 | `ECC_LANES` | 4 to 8, nearest 27,000 cells | 4 | `runs/llc_bank_synth.rst` |

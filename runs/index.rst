@@ -159,3 +159,13 @@ means the figure was not measured in that run.
      - 8,796 after iteration 2
      - -
      - llc_bank_route.rst
+   * - slice global route (build/slice_c)
+     - 0422d85
+     - global routing (project stage), 10 iterations
+     - -
+     - -
+     - -
+     - 241,985 (M3 203,635, M5 28,595)
+     - -
+     - -
+     - llc_slice_late_selects.rst

@@ -60,6 +60,17 @@ clocking the bank pins early (their ``min_clock_tree_path`` and
 figure with ideal clocks therefore does not show the bank-to-hub margin,
 and the slice is judged after its tree.
 
+Global routing
+--------------
+
+The slice's own global-route stage (``make -f flow/llc_slice/Makefile
+grt``) ran ten iterations on the tree database and ended with 241,985
+overflows, 203,635 of them on M3 and 28,595 on M5, against 293,247 in a
+two-iteration trial on the placed top. The markers lie over the north
+banks between the request pins and the hub, and along the banks' pin
+edges at the spine, where the banks block M1 to M6 and only M7 crosses.
+Detailed routing was not started.
+
 What failed or was not checked
 ------------------------------
 

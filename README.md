@@ -62,8 +62,9 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
   The gates are clocked about 150 ps ahead of the registers, which takes
   that time from the port budget, and the scan paths between gated
   branches need about 14,500 hold buffers.
-- The top's spine overflows in global routing (293,247 on the placed top),
-  around the banks' pin edges and over the north banks.
+- The top overflows in global routing (241,985 after the tree, mostly on
+  M3 and M5), over the north banks and along the banks' pin edges, where
+  only M7 crosses a bank.
 - The banks' fill credits reach the hub's bus decision about 500 ps after
   they leave a far bank, which limits the top's setup.
 - Two mutants in all modules and two in control logic survive (see

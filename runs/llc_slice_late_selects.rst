@@ -69,7 +69,10 @@ overflows, 203,635 of them on M3 and 28,595 on M5, against 293,247 in a
 two-iteration trial on the placed top. The markers lie over the north
 banks between the request pins and the hub, and along the banks' pin
 edges at the spine, where the banks block M1 to M6 and only M7 crosses.
-Detailed routing was not started.
+With global-route parasitics the stage read setup -803 ps, TNS -2,365 ns
+and hold -354 ps at SS, against -286 ps and -215.5 ps after the tree with
+placement parasitics, since the detours lengthen the wires. Detailed
+routing was not started.
 
 What failed or was not checked
 ------------------------------

@@ -41,6 +41,10 @@ if {![llength $leaves]} {
   error "no leaf of the free-running tree found for the SRAM clock pins"
 }
 
+# SCAN CHAINS BY LEAF
+source [file dirname $::env(BANK_FLOW_DIR)]/scan.tcl
+llc_scan_regroup {llc_deal_stripes north}
+
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now. SDC_FILE is unset in this stage, so the flow's SDC comes

@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 
+# SCAN CHAINS BY LEAF
+source $::env(PROJECT_ROOT)/flow/scan.tcl
+llc_scan_regroup llc_deal_side_bands $::env(SLICE_SYNC_PATTERN)
+
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now. SDC_FILE is unset in this stage, so the flow's SDC comes

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/reset_sim.sh [OUT_DIR]   (LLC_RTL_DIR selects another RTL tree)
+# Usage: scripts/reset_sim.sh [OUT_DIR]   (LLC_RTL_DIR selects another RTL tree, LLC_RESET_PLUSARGS adds simulator plusargs such as +epoch_unknown)
 set -euo pipefail
 
 project=$(cd "$(dirname "$0")/.." && pwd)
@@ -68,7 +68,7 @@ echo "compiled in $((SECONDS - start)) s"
 
 # SIMULATION
 start=$SECONDS
-timeout 600 vvp -n "$out/reset.vvp" > "$out/reset_sim.log" 2>&1 \
+timeout 600 vvp -n "$out/reset.vvp" ${LLC_RESET_PLUSARGS:-} > "$out/reset_sim.log" 2>&1 \
   || fail "simulation ended abnormally, see $out/reset_sim.log"
 echo "simulated in $((SECONDS - start)) s"
 
@@ -86,7 +86,7 @@ grep -q '^RESET SIM FAIL' "$out/reset_sim.log" || fail "no result line in $out/r
 # A second run dumps every net up to the last first-unknown cycle, and each
 # unknown output is traced back to the registers or SRAM reads behind it.
 last=$(awk '/^UNKNOWN_AT/ { if ($3 > last) last = $3 } END { print last + 0 }' "$out/reset_sim.log")
-timeout 600 vvp -n "$out/reset.vvp" +dump_until="$last" +dump_file="$out/reset_trace.vcd" \
+timeout 600 vvp -n "$out/reset.vvp" ${LLC_RESET_PLUSARGS:-} +dump_until="$last" +dump_file="$out/reset_trace.vcd" \
   > "$out/reset_dump.log" 2>&1 || fail "dump run ended abnormally, see $out/reset_dump.log"
 
 while read -r _ port edge bit; do

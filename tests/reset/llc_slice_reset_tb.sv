@@ -134,7 +134,7 @@ module llc_slice_reset_tb;
 
   // VALID-QUALIFIED FIELDS
   // The epoch of a memory READ is left out, since its value after power-up
-  // is arbitrary by specification and stays unknown in a four-state model.
+  // is arbitrary by specification and stays unknown under +epoch_unknown.
   localparam int FIELDS = 3;
   string field_name [FIELDS] = '{"rsp_header", "mem_header", "mem_header, mask beat"};
   string field_port [FIELDS] = '{"rsp_header", "mem_header", "mem_header"};
@@ -266,7 +266,7 @@ module llc_slice_reset_tb;
     end
 
     // Fills wait until the list is sent and has settled, and each echoes
-    // its READ. The epoch of the READ is unknown in four states, so its
+    // its READ. Under +epoch_unknown the READ's epoch is unknown, so its
     // unknown bits are sent as 0 and the FILL's epoch compare is unknown.
     // Holding the fills back keeps that compare from hiding anything that
     // the other requests would show.
@@ -356,6 +356,14 @@ module llc_slice_reset_tb;
     wait_edges(ACTIVE_FALL_EDGES);
     checking = 1'b1;
     wait_edges(RESET_EDGES - ACTIVE_FALL_EDGES);
+    // The reset epoch is kept through reset by specification, so it powers
+    // up to some value that no reset changes. A four-state model holds it
+    // unknown for good, so at the end of the power-up reset, with the
+    // synchronized reset low, it is given one value, as the silicon has
+    // one. Every other register starts unknown. +epoch_unknown skips this.
+    if (name == "power-up" && !$test$plusargs("epoch_unknown")) begin
+      dut.\u_reset_control.epoch  = 4'd9;
+    end
     rst_n = 1'b1;
     $display("%s: rst_n low for edges %0d to %0d", name, fall_edge + 1, edge_count);
 

@@ -1,11 +1,13 @@
 # ROUTING CAPACITY
 # The platform holds back 25% of every layer for detailed routing. The far
-# row leaves M6 as the only horizontal layer over ten macros. At 25% a trial
-# global route of the placed bank overflowed by 2,171 against 212 at 15%.
-# After the tree it ended 48 over at 15% and 52 at 12%, and the flow's
-# incremental reroute after repair stops on any overflow, so the bank keeps
-# back 5%.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+# row leaves M6 as the only horizontal layer over ten macros. With chains
+# restitched by clock leaf, the tree stage adds half the hold buffers it
+# did. A flat 15% then overflowed by 110 on M2, M4 and M6 under the west
+# inner macro, and the flow's incremental reroute stops on any overflow.
+# M2 and M3, where the cells' pins are reached, keep 15%, and the upper
+# layers 5%, which routed with no overflow.
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.05
 
 # CLOCK RULES
 # With the double-spacing rule on the tree's root nets, the router takes

@@ -8,9 +8,45 @@ load_design 4_cts.odb 4_cts.sdc
 # routing, and the flow goes on from its database.
 source $::env(PROJECT_ROOT)/flow/llc_slice/global_route_prepare.tcl
 source $::env(FASTROUTE_TCL)
+
+# ROUTES OVER THE BANKS
+# The global router takes the top routing layer above a block that fills
+# the layer below as unreachable, since no via can leave it, and so gives
+# M7 no tracks over the banks. A straight M7 route needs no via there. With
+# M8 in the router's range but obstructed over the whole die, M7 keeps its
+# tracks over the banks, and no guide may land on M8.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set m8_cover [odb::dbObstruction_create $block [$tech findLayer M8] \
+  [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 10 -allow_congestion -verbose
+
+set guides 0
+set m8_guides 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    incr guides
+    if {[[$guide getLayer] getName] eq "M8"} {
+      incr m8_guides
+    }
+  }
+}
+puts "global-route guides: $guides, on M8: $m8_guides"
+if {$guides == 0} {
+  error "no global-route guides in the database"
+}
+if {$m8_guides > 0} {
+  error "$m8_guides global-route guides on M8"
+}
+odb::dbObstruction_destroy $m8_cover
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -269,7 +269,9 @@ Power and test
   their drops add: 1.5% in the bank and 1.0% at the top. IR analysis takes
   1.5 mW per 256x128 macro and 1.0 mW per other macro.
 - Full scan is inserted by the project's own flop swap and
-  location-ordered stitch. The bank's first synthesis has 15,444 flops,
+  location-ordered stitch. Once the clock tree is built, the chains are
+  dealt again by clock leaf, so that flops on one leaf net follow each
+  other and only hops between leaves need hold buffers. The bank's first synthesis has 15,444 flops,
   so it has 56 chains of at most 276 flops (32 chains would need 483), and
   the top's 8,773 flops over 36 chains give at most 244, within the sheet's
   300. No chain crosses a partition boundary, so every bank chain runs

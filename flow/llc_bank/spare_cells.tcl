@@ -29,7 +29,7 @@ set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_tie_low]
-set tie_net [odb::dbNet_create $block spare_tie_low]
+set tie_net [odb::dbNet_create $block spare_low]
 [$tie findITerm L] connect $tie_net
 $tie setLocation $centre_x $centre_y
 $tie setPlacementStatus PLACED

@@ -240,7 +240,9 @@ proc llc_is_scan_input {iterm} {
                 [string match SDFH* [[[$iterm getInst] getMaster] getName]]}]
 }
 
-# The pin on a flop's output net that leads to the given port.
+# The input of the buffer that drives the given port, or the port itself
+# where the flop's output net holds it. A buffer on the way may have other
+# loads, so only the one at the port moves with the chain's end.
 proc llc_scan_port_load {net port} {
   if {[$port getNet] eq $net} {
     return $port
@@ -250,11 +252,32 @@ proc llc_scan_port_load {net port} {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set next [[$inst findITerm Y] getNet]
-    if {$next ne "NULL" && [llc_scan_port_load $next $port] ne ""} {
+    if {$next eq "NULL"} continue
+    if {[$port getNet] eq $next} {
       return $iterm
+    }
+    set load [llc_scan_port_load $next $port]
+    if {$load ne ""} {
+      return $load
     }
   }
   return ""
+}
+
+# Every connection but the scan inputs and the chain ends' port buffers.
+proc llc_functional_connections {} {
+  set connections [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* $master]} continue
+      dict set connections "[$inst getName]/$pin" [$net getName]
+    }
+  }
+  return $connections
 }
 
 proc llc_scan_regroup {deal {sync_pattern ""}} {
@@ -343,6 +366,14 @@ proc llc_scan_regroup {deal {sync_pattern ""}} {
   }
 
   # RESTITCH
+  set before [llc_functional_connections]
+  set port_buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set driver [[[$block findBTerm scan_out\[$index\]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend port_buffers "[[$driver getInst] getName]/A"
+    }
+  }
   set longest 0
   set hops_after 0
   foreach chain $chains order $orders {
@@ -364,6 +395,24 @@ proc llc_scan_regroup {deal {sync_pattern ""}} {
     $load connect [llc_flop_output [lindex $order end]]
   }
   llc_remove_dangling_buffers
+
+  # Nothing but scan inputs, the port buffers at the chains' ends, and
+  # buffers left with no load may change here.
+  set after [llc_functional_connections]
+  set changed 0
+  dict for {pin net} $before {
+    if {[dict exists $after $pin]} {
+      if {[dict get $after $pin] eq $net || $pin in $port_buffers} continue
+      puts "llc_scan_regroup: $pin moved from $net to [dict get $after $pin]"
+      incr changed
+    } elseif {[$block findInst [file dirname $pin]] ne "NULL" && [file tail $pin] ne "QN"} {
+      puts "llc_scan_regroup: $pin left $net"
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "llc_scan_regroup: $changed connections other than scan inputs changed"
+  }
   puts "llc_scan_regroup: $count chains of up to $longest flops, [dict size $groups] clock leaves, hops between leaves $hops_before before and $hops_after after"
 }
 

@@ -66,9 +66,9 @@ export BANK_FLOW_DIR
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/global_route_prepare.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed routing stops after five iterations, so that a pass reaches GDS
+# Detailed routing stops after eight iterations, so that a pass reaches GDS
 # and sign-off with whatever violations are left listed.
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # The repair after global routing ran over 1,500 moves at -190 ps without
 # ending, so the tree stage's repair stands in this pass.

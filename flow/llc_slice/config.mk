@@ -68,9 +68,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/llc_slice/global_route_prepare.tcl
 
 # DETAILED ROUTE
-# Detailed routing stops after five iterations, so that a pass reaches GDS
+# Detailed routing stops after eight iterations, so that a pass reaches GDS
 # and sign-off with whatever violations are left listed.
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45

@@ -169,3 +169,33 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_late_selects.rst
+   * - slice global route over the banks (build/slice_c)
+     - 0422d85
+     - global routing (project stage), 10 iterations, M8 obstructed in the router's range
+     - -
+     - -
+     - -
+     - 6,271 (25% reserve); 52 (15% on M2-M3, 5% above)
+     - -
+     - -
+     - llc_slice_route.rst
+   * - bank, chains by clock leaf (build/bank_c)
+     - 25e3444
+     - clock tree and global routing
+     - -219.8 (tree)
+     - -37.4 (tree, flow estimate)
+     - +11.9 (SS), +6.9 (FF)
+     - 0 (15% on M2-M3, 5% above)
+     - -
+     - 12,741 (54.3% with macros)
+     - llc_bank_pass2.rst
+   * - slice, chains by clock leaf (build/slice_d)
+     - 0422d85
+     - clock tree and global routing (project stage)
+     - -289.1 (tree, flow estimate); -731.6 with global-route parasitics
+     - -744.8 (tree, flow estimate)
+     - -33.2 (tree, flow estimate); -95.1 with global-route parasitics
+     - 68 (M6 65)
+     - -
+     - -
+     - llc_slice_route.rst

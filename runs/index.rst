@@ -179,23 +179,33 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_route.rst
-   * - bank, chains by clock leaf (build/bank_c)
+   * - bank, chains by clock leaf, first run (build/bank_c)
      - 25e3444
-     - clock tree and global routing
+     - GDS, discarded (regroup moved ten buffers with logic)
      - -219.8 (tree)
      - -37.4 (tree, flow estimate)
      - +11.9 (SS), +6.9 (FF)
      - 0 (15% on M2-M3, 5% above)
-     - -
+     - 74 after five iterations
      - 12,741 (54.3% with macros)
+     - llc_bank_pass2.rst
+   * - bank, chains by clock leaf (build/bank_c)
+     - 25e3444
+     - GDS, whole sign-off run
+     - see signoff/pending (tree -218.1)
+     - -
+     - +8.1 (tree, flow estimate)
+     - 0
+     - 0 after eight iterations
+     - 12,725 (54.3% with macros)
      - llc_bank_pass2.rst
    * - slice, chains by clock leaf (build/slice_d)
      - 0422d85
      - clock tree and global routing (project stage)
-     - -289.1 (tree, flow estimate); -731.6 with global-route parasitics
-     - -744.8 (tree, flow estimate)
-     - -33.2 (tree, flow estimate); -95.1 with global-route parasitics
-     - 68 (M6 65)
+     - -346.1 (tree, flow estimate); -656.4 with global-route parasitics
+     - -1,445 with global-route parasitics
+     - -33.2 (tree, flow estimate); -92.1 with global-route parasitics
+     - 50 (M6 48)
      - -
      - -
      - llc_slice_route.rst

@@ -143,3 +143,32 @@ comparison names the ten buffers and stops the stage. With the fixed one it
 passes, and equivalence holds for every register on the same snapshot. The
 tree stage, global routing and detailed routing were run again from the
 same placed database.
+
+The rebuilt pass
+----------------
+
+With the fixed regroup the tree stage and global routing ran as before
+(no overflow, 641 s), and detailed routing ran its eight iterations on 8
+threads in 88 minutes, at up to 36.9 GB:
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          47,921
+1          11,112
+2          8,980
+3          606
+4          123
+5          73
+6          68
+7          68
+8          0
+=========  ==========
+
+The flow then filled, extracted and streamed the bank to
+``6_final.gds``. Its own static analysis, over all top straps and with its
+own power estimate, read 28.9 mV (4.6%) of worst drop on VDD, which is not
+the sign-off figure. ``scripts/check_targets.py`` on ``6_final.odb`` gives
+54.3% utilization (12,725 um2 of cells and 15,987 um2 of macros over a
+52,905 um2 core), 24.1% SLVT, and 56 chains of at most 287 flops, and
+``scripts/scan_shift.sh`` shifted all 56 chains of ``6_final.v``.

@@ -10,14 +10,15 @@ This is revision A0. The specification is in `doc/interface.rst` and
 
 ![The slice after its clock tree: eight banks in two rows facing the spine, the hub at mid-width, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_tree.png)
 
-**The design is not signed off.** Both levels are synthesized at full size,
-placed on their designed floorplans and given clock trees. The bank's
-global route has no overflow, but its detailed routing was stopped with
-8,796 violations after three iterations, and the top is not routed. No
-level has GDS or a whole `signoff` run yet. Neither level meets setup or
-hold at SS, and the top's spine overflows in global routing. Open items
-are listed in `signoff/pending`, and every run that decided something is in
+**The design is not signed off.** The bank is routed with no violation
+left by the router and streamed to GDS (`build/bank_c`), and `signoff` has
+run whole on it: every item that fails is in `signoff/pending`. The top is
+placed, has its clock tree and a global route with 50 overflows, but is not
+routed in detail, so it has no GDS and no whole `signoff` run yet. Neither
+level meets setup at SS. Every run that decided something is in
 `runs/index.rst`.
+
+![The routed bank: the far row of data and check macros at the top, the tag array and write counters among the logic, request and response pins on the south edge](runs/llc_bank_routed.png)
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -54,21 +55,24 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 
 ## Open findings
 
-- The reset epoch has no reset by design, so a four-state simulation shows
-  `req_fill_credit`, `rsp_valid` and `mem_valid` unknown from the first
-  FILL. A cold reset input for the epoch is the likely fix, and would
-  change the ports.
 - The bank's request entries gate their clocks from the request ports.
   The gates are clocked about 150 ps ahead of the registers, which takes
-  that time from the port budget, and the scan paths between gated
-  branches need about 14,500 hold buffers.
-- The top overflows in global routing (241,985 after the tree, mostly on
-  M3 and M5), over the north banks and along the banks' pin edges, where
-  only M7 crosses a bank.
+  that time from the port budget (setup -218 ps after the tree).
+- The top's clock tree reaches its registers at about 1.1 ns at SS. Each
+  of its request FIFO, fill-buffer and memory-side output entries is one
+  gated net of 576 or 640 flops, and the free-running registers are
+  delayed to match those subtrees. The spread against the banks' clock
+  pins costs about 16,000 hold buffers on paths into and out of the banks.
+- The global router takes M7 as unreachable above a bank whose
+  obstructions fill M1 to M6. The slice's global route puts an obstructed
+  M8 in the router's range so that M7 keeps its tracks over the banks
+  (`runs/llc_slice_route.rst`).
 - The banks' fill credits reach the hub's bus decision about 500 ps after
   they leave a far bank, which limits the top's setup.
-- Two mutants in all modules and two in control logic survive (see
-  `runs/coverage.rst`).
+- The bank stands at 54.3% utilization after routing against 52% +- 2, so
+  its outline must grow with the cells that the tree and repair add.
+- Mutants that survive are listed in `runs/coverage.rst` and in the bank's
+  sign-off report.
 
 ## Running it
 

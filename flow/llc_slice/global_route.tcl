@@ -9,6 +9,13 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(PROJECT_ROOT)/flow/llc_slice/global_route_prepare.tcl
 source $::env(FASTROUTE_TCL)
 
+# ROUTING CAPACITY
+# As in the bank, M2 and M3 keep 15% for reaching the cells' pins and the
+# upper layers 5%. The platform's 25% left 6,271 overflows in the hub,
+# nearly all on the horizontal layers, and this setting 52.
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.05
+
 # ROUTES OVER THE BANKS
 # The global router takes the top routing layer above a block that fills
 # the layer below as unreachable, since no via can leave it, and so gives

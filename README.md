@@ -12,10 +12,14 @@ This is revision A0. The specification is in `doc/interface.rst` and
 
 **The design is not signed off.** The bank is routed with no violation
 left by the router and streamed to GDS (`build/bank_c`), and `signoff` has
-run whole on it: every item that fails is in `signoff/pending`. The top is
+run whole on it (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, IR,
+equivalence and gate-level simulation; mutants, structure, clocks and
+electrical fail, and slack is open). Every item that fails is in
+`signoff/pending`. The top is
 placed, has its clock tree and a global route with 50 overflows, but is not
 routed in detail, so it has no GDS and no whole `signoff` run yet. Neither
-level meets setup at SS. Every run that decided something is in
+level meets setup at SS. `make signoff` has not yet been run end to end,
+so its run time is not known. Every run that decided something is in
 `runs/index.rst`.
 
 ![The routed bank: the far row of data and check macros at the top, the tag array and write counters among the logic, request and response pins on the south edge](runs/llc_bank_routed.png)
@@ -30,9 +34,9 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -19.5 ps placed (goal -59); -220.4 ps after the tree | bank pairs, `runs/index.rst`, `runs/llc_bank_congestion.rst` |
-| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -536 ps placed, -286 ps after the tree and its repair | slice on the bank's tree views, `runs/llc_slice_late_selects.rst` |
-| hold | >= 0 at SS and FF | bank -75.0 ps, top -215.5 ps after the tree (SS) | same runs |
+| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -19.5 ps placed (goal -59); -265.9 ps routed | bank pairs (`runs/llc_bank_congestion.rst`); `signoff run` on build/bank_c (`runs/llc_bank_pass2.rst`) |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -536 ps placed; -346.1 ps after the tree (flow estimate), -656.4 ps with global-route parasitics | build/slice_d, `runs/llc_slice_route.rst` |
+| hold | >= 0 at SS and FF | bank -53.3 ps routed (FF); top -33.2 ps after the tree (flow estimate) | same runs |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
@@ -40,18 +44,18 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | top cells | about 16,000 (planned 32,000) | 38,232 at synthesis after the bus restructure | `runs/llc_slice_late_selects.rst` |
 | SRAM macros | 104 | 104 | both syntheses |
 | `ECC_LANES` | 4 to 8, nearest 27,000 cells | 4 | `runs/llc_bank_synth.rst` |
-| utilization in the partition | 52% | 51.7% after global placement, 54.7% after the tree | `scripts/check_floorplan.py`, `scripts/check_targets.py` |
+| utilization in the partition | 52% | 51.7% after global placement, 54.3% routed | `scripts/check_floorplan.py`, `scripts/check_targets.py` on build/bank_c |
 | outline | 2.5:1 | 2.499:1, banks of 295.5 x 182.5 um | `scripts/check_targets.py` on the placed top |
 | channels between partitions | <= 12 um | 10.0 um | same |
 | keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | same |
 | routing layers | M1-M6 bank, M1-M7 top | settings and databases as required | `scripts/check_floorplan.py` |
-| SLVT share | <= 32% per level | bank 22.1%, top 16.7% after the tree | tree stage logs |
-| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 276, top 36 of at most 278, all shifted | `make scan-shift` on the tree-stage bank and the placed top |
+| SLVT share | <= 32% per level | bank 24.1% routed, top 15.8% after the tree | `scripts/check_targets.py`, tree stage log |
+| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 287, all shifted in the routed netlist; top 36 of at most 287 | `scripts/scan_shift.sh` on the routed bank, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| static IR drop | 1.5% bank, 1.0% top | not run yet | |
-| DRC, LVS | clean | not run yet; the bank's router left 8,796 violations | `runs/llc_bank_route.rst` |
-| no unknown control output after reset | none | three outputs unknown from the first FILL (reset epoch) | `make reset-sim` |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30, 18 of 20; bank's own run 25 of 30 | `signoff --only mutants` (CI), `signoff run` on build/bank_c |
+| static IR drop | 1.5% bank, 1.0% top | bank 0.90% (6.3 mV); top not routed | `signoff run` on build/bank_c |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top not routed | `signoff run` on build/bank_c |
+| no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 
 ## Open findings
 

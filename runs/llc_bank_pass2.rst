@@ -172,3 +172,36 @@ the sign-off figure. ``scripts/check_targets.py`` on ``6_final.odb`` gives
 54.3% utilization (12,725 um2 of cells and 15,987 um2 of macros over a
 52,905 um2 core), 24.1% SLVT, and 56 chains of at most 287 flops, and
 ``scripts/scan_shift.sh`` shifted all 56 chains of ``6_final.v``.
+
+Sign-off
+--------
+
+``signoff run signoff/llc_bank.toml -j 8 --record`` on the rebuilt
+database took 28 minutes and ended in SIGNOFF FAIL, with 22 checks
+passing. From its report:
+
+=============================  ==========================================
+check                          result
+=============================  ==========================================
+drc, lvs                       pass, no DRC violation
+equiv, rtl, gatesim            pass (20 of 20 gate-level runs)
+ir                             0.90% (6.3 mV) of static drop, pass
+power                          58.4 mW, of which 50.7 mW in the macros
+slack (open)                   setup -265.9 ps at SS, hold -53.3 ps at FF
+clocks                         port skew 59.9 ps against 58.8, clock slew
+                               at TT 119.5 ps against 60 at 39 pins
+electrical                     263 pins over 320 ps of slew at SS, worst
+                               the header clock gates' test enable
+structure                      12 constant outputs and 13 unread inputs
+                               not yet listed under ``[[allow]]``
+mutants                        25 of 30 caught (83.3% against 85%)
+=============================  ==========================================
+
+The setup misses are the request ports into the entries' clock-gate
+enables, as after the tree. The hold misses at FF lie on scan inputs fed
+from the memory queue's header registers and on request byte enables,
+which the flow's repair, with placement parasitics and both corners in
+one session, had left at +8.1 ps. The sign-off run of the discarded
+database ended with the same DRC and timing picture, and its failures in
+equivalence, gate-level simulation, power and IR were those of the wrong
+netlist.

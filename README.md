@@ -15,14 +15,12 @@ left by the router and streamed to GDS (`build/bank_c`), and `signoff` has
 run whole on it (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, IR,
 equivalence and gate-level simulation; mutants, structure, clocks and
 electrical fail, and slack is open). Every item that fails is in
-`signoff/pending`. The top is
-placed, has its clock tree and a global route with 50 overflows, but is not
-routed in detail, so it has no GDS and no whole `signoff` run yet. Neither
+`signoff/pending`, and its layout is in `runs/llc_bank_routed.png`. The
+top is placed, has its clock tree and a global route with 50 overflows,
+but is not routed in detail, so it has no GDS and no whole `signoff` run yet. Neither
 level meets setup at SS. `make signoff` has not yet been run end to end,
 so its run time is not known. Every run that decided something is in
 `runs/index.rst`.
-
-![The routed bank: the far row of data and check macros at the top, the tag array and write counters among the logic, request and response pins on the south edge](runs/llc_bank_routed.png)
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test.

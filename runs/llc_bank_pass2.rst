@@ -202,6 +202,7 @@ enables, as after the tree. The hold misses at FF lie on scan inputs fed
 from the memory queue's header registers and on request byte enables,
 which the flow's repair, with placement parasitics and both corners in
 one session, had left at +8.1 ps. The sign-off run of the discarded
-database ended with the same DRC and timing picture, and its failures in
-equivalence, gate-level simulation, power and IR were those of the wrong
+database, routed in five iterations, had 3 DRC violations and 13 LVS
+shorts where the router had left 74 violations, and its failures in
+equivalence, gate-level simulation, power and IR came from the wrong
 netlist.

@@ -54,6 +54,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["rsp_header[20]", "rsp_header[21]", "rsp_header[22]", "rsp_header[23]", "rsp_header[24]", "rsp_header[25]", "rsp_header[26]", "rsp_header[27]", "rsp_header[28]", "rsp_header[29]", "rsp_header[30]", "rsp_header[31]"]
+reason = "bits [31:20] of the response header are zero by the interface note, and the bank drives them as such"
+
+[[allow]]
+what = "unread_input"
+names = ["req_header[4]", "req_header[5]", "req_header[6]"]
+reason = "header bits [6:4] hold the bank number, which the hub has already used to pick this bank's valid"
+
+[[allow]]
+what = "unread_input"
+names = ["req_header[58]", "req_header[59]", "req_header[60]", "req_header[61]"]
+reason = "a FILL's epoch is compared with the slice's reset epoch in the hub, which drops a stale FILL before it reaches a bank"
+
+[[allow]]
+what = "unread_input"
+names = ["req_header[63]"]
+reason = "header bit 63 is zero by the interface note"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_inject[4]", "cfg_inject[5]", "cfg_inject[6]"]
+reason = "the bank field of the error injection register selects the bank in the hub, so the bank ignores it"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_drain"]
+reason = "the bank reports cfg_idle whether or not the hub drains it, and the hub holds new requests back itself during a drain"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock mux that test mode selects sits in the hub, and the bank's clock gates take their test enable from scan_en"
+
 [[coverage.exclude]]
 module = "llc_bank_entries"
 text = ["if (kill_here) begin"]

@@ -145,7 +145,11 @@ synthesized 11,069 um2 of standard cells after placement (run
             = \frac{11{,}069 + 15{,}987}{0.52} \approx 52{,}000\ \mu m^2
 
 The floorplan script derives the outline from the synthesized area, with
-the scan flops' extra area and 5% for repair, and keeps the slice at 2.5:1.
+the scan flops' extra area and a growth allowance for repair, the tree and
+hold buffers, and keeps the slice at 2.5:1. The allowance was 5% up to the
+bank's second routed pass, which grew its cells to 12,725 um2 and ended at
+54.3% (run record *Bank routing, second pass*); it is now 16%, which plans
+a 55,209 um2 core for that area.
 Trial B gave a bank of 295.5 x 182.5 um and a slice of about 1,222 x 491 um,
 against the plan's 260 x 153 um and 1,080 x 432 um, which assumed 4,700 um2
 of cells.

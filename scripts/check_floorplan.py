@@ -91,10 +91,15 @@ def edge_of(block, box):
 
 
 # UTILIZATION
-def check_utilization(block, target, report):
+# The target is the routed partition's. A placed database lacks the tree,
+# the repair and the hold buffers, so its standard cells are counted with
+# the growth that the flow's floorplan plans for them (LLC_CELL_GROWTH).
+# Macros and taps are counted as they stand.
+def check_utilization(block, target, settings, report):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
-    used = 0.0
+    cells = 0.0
+    fixed = 0.0
     unplaced = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -102,15 +107,26 @@ def check_utilization(block, target, report):
             continue
         if inst.getPlacementStatus() == "NONE":
             unplaced += 1
-        used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    utilization = 100.0 * used / core_area
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.isBlock() or master.getName().startswith("TAPCELL"):
+            fixed += area
+        else:
+            cells += area
+    utilization = 100.0 * (cells + fixed) / core_area
     report.result("placed", unplaced == 0, "%d instances unplaced" % unplaced)
     if not target["utilization"]:
         print("note utilization           %.1f%% of %.0f um2, no target at this level" % (utilization, core_area))
         return
-    report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "%.1f%% of %.0f um2 (target %.0f%% +- %.0f)"
-                  % (utilization, core_area, UTILIZATION, UTILIZATION_TOLERANCE))
+    growth_text = settings.get("LLC_CELL_GROWTH")
+    try:
+        growth = float(growth_text)
+    except (TypeError, ValueError):
+        report.result("utilization", False, "no readable LLC_CELL_GROWTH in the flow's settings (%r)" % growth_text)
+        return
+    planned = 100.0 * (cells * growth + fixed) / core_area
+    report.result("utilization", abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  "%.1f%% of %.0f um2 with the cells grown by %.2f (%.1f%% as placed; target %.0f%% +- %.0f)"
+                  % (planned, core_area, growth, utilization, UTILIZATION, UTILIZATION_TOLERANCE))
 
 
 # KEEP-OUT
@@ -396,7 +412,7 @@ def main():
         sys.exit("check_floorplan: %s holds %s, not %s" % (path, block.getName(), design))
 
     report = Report()
-    check_utilization(block, target, report)
+    check_utilization(block, target, settings, report)
     check_keepout(block, target, report)
     check_pins(block, target, report)
     check_macros(block, target, report)

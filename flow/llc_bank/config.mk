@@ -40,7 +40,11 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(BANK_FLOW_DIR)/pdn.tcl
 export LLC_FLOORPLAN_TCL = $(OBJECTS_DIR)/llc_bank_floorplan.tcl
-export LLC_CELL_GROWTH = 1.05
+# The outline holds the synthesized cells, scan and this growth at 52%. The
+# routed second pass (run record: Bank routing, second pass) grew the
+# cells to 12,725 um2 on a core planned with 1.05 and ended at 54.3%; 1.16
+# plans the core for that area.
+export LLC_CELL_GROWTH = 1.16
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl

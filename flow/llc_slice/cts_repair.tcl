@@ -27,6 +27,15 @@ if {$::env(CTS_SNAPSHOTS)} {
   save_progress 4_1_tree
 }
 
+# ELECTRICAL REPAIR
+# Placement's repair is the last one before routing (the repair after global
+# routing is skipped), and the tree stage adds loads to the scan enable
+# (clock gate copies) and moves cells. The routed bank of the second pass
+# had 263 pins over the 320 ps slew limit, the clock gates' test enable
+# worst. Slew and capacitance are repaired again here with 20% margin for
+# the routed wires.
+repair_design -slew_margin 20 -cap_margin 20
+
 # TIMING REPAIR
 repair_timing_helper -setup -repair_tns 10 -max_iterations 1000
 repair_timing_helper -hold

@@ -209,3 +209,23 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_route.rst
+   * - bank, core for 52%, clock gate copies (build/llc_bank)
+     - db5aed1 (frozen RTL)
+     - clock tree, dropped
+     - -613.9 (tree, flow estimate)
+     - -
+     - +5.1 (tree, flow estimate)
+     - -
+     - -
+     - -
+     - llc_bank_pass3.rst
+   * - bank, core for 52% (build/llc_bank)
+     - db5aed1 (frozen RTL)
+     - clock tree, not routed
+     - -600.8 (tree, flow estimate)
+     - -988.6
+     - -37.8 (tree, flow estimate)
+     - -
+     - -
+     - -
+     - llc_bank_pass3.rst

@@ -18,7 +18,3 @@ foreach iterm $::llc_macro_clock_pins {
   $iterm disconnect
 }
 puts "Took [llength $::llc_macro_clock_pins] SRAM clock pins off the clock net"
-
-# CLOCK GATE CLONES
-source [file dirname $::env(BANK_FLOW_DIR)]/clock_gates.tcl
-llc_clone_clock_gates $::env(LLC_CLOCK_GATE_SINKS)

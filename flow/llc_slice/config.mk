@@ -93,7 +93,6 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/llc_slice/cts_repair.tcl
 export LLC_FLOW_SDC = $(SLICE_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export LLC_CLOCK_GATE_SINKS = 48
 export HOLD_SLACK_MARGIN = 10
 export LLC_SLVT_PERCENT = 32
 

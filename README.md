@@ -14,7 +14,10 @@ This is revision A0. The specification is in `doc/interface.rst` and
 left by the router and streamed to GDS (`build/bank_c`), and `signoff` has
 run whole on it (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, IR,
 equivalence and gate-level simulation; mutants, structure, clocks and
-electrical fail, and slack is open). Every item that fails is in
+electrical fail, and slack is open). Structure has since had its
+`[[allow]]` list, checked on a placed bank. The core has been sized again
+for 52% after routing (`runs/llc_bank_pass3.rst`); that pass reached the
+tree stage only, at -600.8 ps, and was not routed. Every item that fails is in
 `signoff/pending`, and its layout is in `runs/llc_bank_routed.png`. The
 top is placed, has its clock tree and a global route with 50 overflows,
 but is not routed in detail, so it has no GDS and no whole `signoff` run yet. Neither
@@ -42,7 +45,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | top cells | about 16,000 (planned 32,000) | 38,232 at synthesis after the bus restructure | `runs/llc_slice_late_selects.rst` |
 | SRAM macros | 104 | 104 | both syntheses |
 | `ECC_LANES` | 4 to 8, nearest 27,000 cells | 4 | `runs/llc_bank_synth.rst` |
-| utilization in the partition | 52% | 51.7% after global placement, 54.3% routed | `scripts/check_floorplan.py`, `scripts/check_targets.py` on build/bank_c |
+| utilization in the partition | 52% | 54.3% routed on the 5% allowance (build/bank_c); 52.9% planned from the placed cells on the 16% allowance, not routed | `scripts/check_targets.py` on build/bank_c, `scripts/check_floorplan.py` (`runs/llc_bank_pass3.rst`) |
 | outline | 2.5:1 | 2.499:1, banks of 295.5 x 182.5 um | `scripts/check_targets.py` on the placed top |
 | channels between partitions | <= 12 um | 10.0 um | same |
 | keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | same |
@@ -58,8 +61,11 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 ## Open findings
 
 - The bank's request entries gate their clocks from the request ports.
-  The gates are clocked about 150 ps ahead of the registers, which takes
-  that time from the port budget (setup -218 ps after the tree).
+  The gates are clocked about 200 ps ahead of the registers, which takes
+  that time from the port budget (setup -218 ps after the tree on the old
+  core, -600.8 ps on the core sized for 52%, where the entries lie further
+  from the pins). Copies of the gates near their flops did not help: the
+  tree still clocks a gate ahead of its branch (`runs/llc_bank_pass3.rst`).
 - The top's clock tree reaches its registers at about 1.1 ns at SS. Each
   of its request FIFO, fill-buffer and memory-side output entries is one
   gated net of 576 or 640 flops, and the free-running registers are
@@ -71,8 +77,9 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
   (`runs/llc_slice_route.rst`).
 - The banks' fill credits reach the hub's bus decision about 500 ps after
   they leave a far bank, which limits the top's setup.
-- The bank stands at 54.3% utilization after routing against 52% +- 2, so
-  its outline must grow with the cells that the tree and repair add.
+- The bank stood at 54.3% utilization after routing against 52% +- 2. Its
+  floorplan now plans 16% growth for the tree and repair, which has not
+  been routed yet.
 - Mutants that survive are listed in `runs/coverage.rst` and in the bank's
   sign-off report.
 

@@ -46,7 +46,8 @@
       "+test=reset",
       "+test=workload",
       "+test=latency",
-      "+test=stream"
+      "+test=stream",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

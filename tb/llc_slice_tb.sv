@@ -107,6 +107,7 @@ module llc_slice_tb;
       "workload": watchdog_cycles = 20000;
       "latency": watchdog_cycles = 4000;
       "stream": watchdog_cycles = 20000;
+      "counters": watchdog_cycles = 20000;
       default: fail($sformatf("unknown run '%s'", test));
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -119,6 +120,7 @@ module llc_slice_tb;
       "backpressure": run_backpressure();
       "reset": run_reset();
       "workload": run_workload();
+      "counters": run_counters();
       default: run_latency();
     endcase
     finish_run();

@@ -564,3 +564,60 @@
     end
     check_credits_home("stream");
   endtask
+
+  // COUNTER RUN
+  localparam int COUNTER_SET = 60;
+
+  // Domain 0 installs into ways 0 to 3 and domain 1 into ways 4 to 7, the
+  // lowest invalid way of each reset guide first.
+  function automatic int counter_way(int domain, int index);
+    return 4 * domain + index;
+  endfunction
+
+  task automatic read_counters(bit cleared);
+    int id;
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 8; way++) begin
+        keep_queue(4);
+        id = issue(OP_CFG_READ, 1'b0, pool_address(COUNTER_SET, 0, bank), '0, '0, 3'(way));
+        counter_expected[id] = cleared ? 0 : way + 1;
+      end
+    wait_idle(4000, "counter reads");
+  endtask
+
+  task automatic run_counters();
+    logic [33:0] address;
+    mem_mode = MEM_HIGH;
+    rsp_mode = RSP_FREE;
+
+    // ONE LINE IN EVERY WAY
+    for (int bank = 0; bank < 8; bank++)
+      for (int domain = 0; domain < 2; domain++)
+        for (int index = 0; index < 4; index++) begin
+          keep_queue(4);
+          void'(issue(OP_WRITE, 1'(domain), pool_address(COUNTER_SET, index, bank),
+                      random_line(), '1));
+        end
+    wait_idle(4000, "counter installs");
+
+    // WAY w WRITTEN w MORE TIMES
+    for (int extra = 0; extra < 7; extra++)
+      for (int bank = 0; bank < 8; bank++)
+        for (int domain = 0; domain < 2; domain++)
+          for (int index = 0; index < 4; index++) begin
+            if (counter_way(domain, index) <= extra)
+              continue;
+            address = pool_address(COUNTER_SET, index, bank);
+            while (request_queue.size() >= 4 || line_busy(1'(domain), address))
+              @(posedge clk);
+            void'(issue(OP_WRITE, 1'(domain), address, random_line(), '1));
+          end
+    wait_idle(8000, "counter writes");
+    read_counters(1'b0);
+
+    // EVERY COUNTER CLEARED BY A RESET
+    do_reset(4);
+    read_counters(1'b1);
+    check_credits_home("counters");
+  endtask
+

@@ -2,6 +2,7 @@
   int last_latency;
   bit last_read_seen;
   bit touched [logic [34:0]];
+  int counter_expected [int];     // by CFG_READ id: the count it must return
 
   function automatic int issue(logic [2:0] opcode, logic domain, logic [33:0] address,
                                logic [511:0] data = '0, logic [63:0] byte_en = '0,
@@ -177,6 +178,12 @@
           fail($sformatf("CFG_READ id %0d answered with kind %0d", id, kind));
         if (data[511:8] != '0)
           fail($sformatf("CFG_DATA for id %0d has data above bit 7", id));
+        if (counter_expected.exists(id)) begin
+          if (int'(data[7:0]) != counter_expected[id])
+            fail($sformatf("CFG_READ id %0d of line %h: counter %0d, expected %0d", id,
+                           entry.address, data[7:0], counter_expected[id]));
+          counter_expected.delete(id);
+        end
       end
     endcase
 

@@ -53,7 +53,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | SLVT share | <= 32% per level | bank 24.1% routed, top 15.8% after the tree | `scripts/check_targets.py`, tree stage log |
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 287, all shifted in the routed netlist; top 36 of at most 287 | `scripts/scan_shift.sh` on the routed bank, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30, 18 of 20; bank's own run 25 of 30 | `signoff --only mutants` (CI), `signoff run` on build/bank_c |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30, 18 of 20; bank's own run 26 of 30, 16 of 20 with `+test=counters` | `signoff --only mutants` (CI), `signoff run signoff/llc_bank.toml --only mutants` |
 | static IR drop | 1.5% bank, 1.0% top | bank 0.90% (6.3 mV); top not routed | `signoff run` on build/bank_c |
 | DRC, LVS | clean | bank: no DRC violation, LVS passed; top not routed | `signoff run` on build/bank_c |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |

@@ -28,6 +28,8 @@ bus decision per bank and word (db5aed1)    10 of 10 identical, and a
                                             all 19,681 points
 M-1 fix in the bank (25e3444)               9 of 10 identical; ``errors``
                                             differs from cycle 8112
+gates of eight flops on port-driven         11 of 11 identical against
+enables, both levels                        ``7d2a5cf``
 ==========================================  ===============================
 
 The M-1 fix is a change of function, not a restructuring. The first
@@ -53,3 +55,19 @@ memory-side mux wrote the inverted epoch into every READ gave::
 A first version of the script also archived the reference's testbench, so
 runs added later (``sweep``, ``stream``) stopped early on the reference
 side and compared as different. Both sides now take the current testbench.
+
+The gates of eight flops (``llc_gated_register``) were compared against the
+commit before them, ``scripts/compare_rtl_traces.sh 7d2a5cf``, since the
+first passing RTL lacks the M-1 fix::
+
+   PASS +test=directed: 6569 cycles identical
+   PASS +test=errors: 9034 cycles identical
+   PASS +test=sweep: 29600 cycles identical
+   PASS +test=random +seed=1: 10708 cycles identical
+   PASS +test=random +seed=2: 10761 cycles identical
+   PASS +test=backpressure: 2374 cycles identical
+   PASS +test=reset: 3261 cycles identical
+   PASS +test=workload: 4989 cycles identical
+   PASS +test=latency: 525 cycles identical
+   PASS +test=stream: 6854 cycles identical
+   PASS +test=counters: 822 cycles identical

@@ -226,27 +226,46 @@ module llc_bank_entries (
     end
 
     // Header fields
-    logic header_clk;
+    // The header loads through gates of eight flops each, as the line bytes
+    // do. One gate for all 115 flops sat at the root of a deep gated branch,
+    // so the tree clocked it about 220 ps ahead of its flops, and its enable,
+    // one AND behind the bus, could not reach it in the bank's share of the
+    // cycle. Bits, LSB first: write, config, full, domain, tag, set, id and
+    // the byte enables.
+    localparam int HEADER_BITS = 115;
 
-    llc_clock_gate u_header_gate (
-      .clk       (clk),
-      .enable    (allocate[entry]),
-      .scan_en   (scan_en),
-      .gated_clk (header_clk)
+    logic [HEADER_BITS-1:0] header_next;
+    logic [HEADER_BITS-1:0] header;
+
+    assign header_next[0] = opcode == OP_WRITE;
+    assign header_next[1] = opcode == OP_CFG_READ;
+    assign header_next[2] = &req_byte_en;
+    assign header_next[3] = req_header[HDR_DOMAIN];
+    assign header_next[28:4] = req_header[HDR_TAG_MSB:HDR_TAG_LSB];
+    assign header_next[34:29] = req_header[HDR_SET_MSB:HDR_SET_LSB];
+    assign header_next[50:35] = req_header[HDR_ID_MSB:HDR_ID_LSB];
+    assign header_next[114:51] = req_byte_en;
+
+    llc_gated_register #(
+      .WIDTH (HEADER_BITS)
+    ) u_header (
+      .clk     (clk),
+      .enable  (allocate[entry]),
+      .scan_en (scan_en),
+      .d       (header_next),
+      .q       (header)
     );
 
     logic [63:0] byte_en;
 
-    always_ff @(posedge header_clk) begin
-      request_write[entry] <= opcode == OP_WRITE;
-      request_config[entry] <= opcode == OP_CFG_READ;
-      request_full[entry] <= &req_byte_en;
-      request_domain[entry] <= req_header[HDR_DOMAIN];
-      request_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
-      request_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
-      request_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
-      byte_en <= req_byte_en;
-    end
+    assign request_write[entry] = header[0];
+    assign request_config[entry] = header[1];
+    assign request_full[entry] = header[2];
+    assign request_domain[entry] = header[3];
+    assign request_tag[entry] = header[28:4];
+    assign request_set[entry] = header[34:29];
+    assign request_id[entry] = header[50:35];
+    assign byte_en = header[114:51];
 
     always_ff @(posedge clk) begin
       if (allocate[entry]) begin
@@ -374,7 +393,6 @@ module llc_bank_entries (
     logic issue_here;
     logic kill_here;
     logic outcome_here;
-    logic data_clk;
 
     assign issue_here = issue_fill & (issue_fill_index == 1'(entry));
     assign kill_here = kill_fill & (kill_fill_index == 1'(entry));
@@ -408,25 +426,43 @@ module llc_bank_entries (
       end
     end
 
-    llc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (fill_allocate[entry]),
-      .scan_en   (scan_en),
-      .gated_clk (data_clk)
+    // The entry loads through gates of eight flops each, for the reason the
+    // request header does. Bits, LSB first: domain, reserved, poison, tag,
+    // set, id, way and the line.
+    localparam int FILL_BITS = 565;
+
+    logic [FILL_BITS-1:0] entry_next;
+    logic [FILL_BITS-1:0] entry_q;
+
+    assign entry_next[0] = req_header[HDR_DOMAIN];
+    assign entry_next[1] = req_header[HDR_RESERVED];
+    assign entry_next[2] = req_header[HDR_POISON];
+    assign entry_next[27:3] = req_header[HDR_TAG_MSB:HDR_TAG_LSB];
+    assign entry_next[33:28] = req_header[HDR_SET_MSB:HDR_SET_LSB];
+    assign entry_next[49:34] = req_header[HDR_ID_MSB:HDR_ID_LSB];
+    assign entry_next[52:50] = req_header[HDR_WAY_MSB:HDR_WAY_LSB];
+    assign entry_next[564:53] = req_data;
+
+    llc_gated_register #(
+      .WIDTH (FILL_BITS)
+    ) u_entry (
+      .clk     (clk),
+      .enable  (fill_allocate[entry]),
+      .scan_en (scan_en),
+      .d       (entry_next),
+      .q       (entry_q)
     );
 
     logic [511:0] data;
 
-    always_ff @(posedge data_clk) begin
-      fill_domain[entry] <= req_header[HDR_DOMAIN];
-      fill_reserved[entry] <= req_header[HDR_RESERVED];
-      fill_poison[entry] <= req_header[HDR_POISON];
-      fill_tag[entry] <= req_header[HDR_TAG_MSB:HDR_TAG_LSB];
-      fill_set[entry] <= req_header[HDR_SET_MSB:HDR_SET_LSB];
-      fill_id[entry] <= req_header[HDR_ID_MSB:HDR_ID_LSB];
-      fill_way[entry] <= req_header[HDR_WAY_MSB:HDR_WAY_LSB];
-      data <= req_data;
-    end
+    assign fill_domain[entry] = entry_q[0];
+    assign fill_reserved[entry] = entry_q[1];
+    assign fill_poison[entry] = entry_q[2];
+    assign fill_tag[entry] = entry_q[27:3];
+    assign fill_set[entry] = entry_q[33:28];
+    assign fill_id[entry] = entry_q[49:34];
+    assign fill_way[entry] = entry_q[52:50];
+    assign data = entry_q[564:53];
 
     assign fill_data[entry] = data;
   end

@@ -39,21 +39,18 @@ module llc_fill_buffer
   assign free_slot = ~valid & (valid + 1'b1);
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic entry_clk;
     logic [63:0] stored_header;
     logic [LINE_BITS-1:0] stored_data;
 
-    llc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push & free_slot[entry]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
+    llc_gated_register #(
+      .WIDTH (64 + LINE_BITS)
+    ) u_entry (
+      .clk     (clk),
+      .enable  (push & free_slot[entry]),
+      .scan_en (scan_en),
+      .d       ({push_data, push_header}),
+      .q       ({stored_data, stored_header})
     );
-
-    always_ff @(posedge entry_clk) begin
-      stored_header <= push_header;
-      stored_data <= push_data;
-    end
 
     assign entry_header[entry] = stored_header;
     assign entry_data[entry] = stored_data;

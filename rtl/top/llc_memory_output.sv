@@ -64,22 +64,20 @@ module llc_memory_output #(
   );
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
     logic [WIDTH-1:0] entry_data;
 
     assign write_popped[entry] = push_popped && write_pointer == POINTER_BITS'(entry);
     assign write_held[entry] = push_held && write_pointer == POINTER_BITS'(entry);
 
-    llc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write_enable[entry]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
+    llc_gated_register #(
+      .WIDTH (WIDTH)
+    ) u_entry (
+      .clk     (clk),
+      .enable  (write_enable[entry]),
+      .scan_en (scan_en),
+      .d       (push_data),
+      .q       (entry_data)
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data <= push_data;
-    end
 
     assign storage[entry] = entry_data;
   end

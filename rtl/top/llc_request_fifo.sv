@@ -38,19 +38,17 @@ module llc_request_fifo #(
   // STORAGE
   // The gates replace a load mux on every stored bit.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
     logic [WIDTH-1:0] entry_data;
 
-    llc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (do_push && write_pointer == POINTER_BITS'(entry)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
+    llc_gated_register #(
+      .WIDTH (WIDTH)
+    ) u_entry (
+      .clk     (clk),
+      .enable  (do_push && write_pointer == POINTER_BITS'(entry)),
+      .scan_en (scan_en),
+      .d       (push_data),
+      .q       (entry_data)
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry_data <= push_data;
-    end
 
     assign storage[entry] = entry_data;
   end

@@ -30,8 +30,18 @@ BANK_VIEWS_ODB ?= $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base/4_ct
 BANK_VIEWS_DIR ?= $(PROJECT_DIR)/build/llc_bank/abstract
 
 .PHONY: bank-cts bank-views
+# The tree stage is the flow's, with the project's hooks; its repair runs in
+# a session of its own (flow/cts_repair.tcl), whose database becomes 4_cts.
+# The flow's own run target drops the exit status, so the output is checked.
+BANK_RESULTS_DIR = $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base
+
 bank-cts:
-	$(BANK_FLOW) cts
+	$(BANK_FLOW) $(BANK_RESULTS_DIR)/4_1_cts.odb
+	rm -f $(BANK_RESULTS_DIR)/4_2_cts_repair.odb
+	$(BANK_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	test -f $(BANK_RESULTS_DIR)/4_2_cts_repair.odb
+	cp $(BANK_RESULTS_DIR)/4_2_cts_repair.odb $(BANK_RESULTS_DIR)/4_cts.odb
+	cp $(BANK_RESULTS_DIR)/4_2_cts_repair.sdc $(BANK_RESULTS_DIR)/4_cts.sdc
 
 # One openroad session for each corner. A routed bank's views read its
 # extracted parasitics.
@@ -49,6 +59,7 @@ bank-views:
 # ROUTED BANK
 .PHONY: bank-gds
 bank-gds:
+	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-cts
 	$(BANK_FLOW) -j1 finish
 	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-views \
 		BANK_VIEWS_ODB=$(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base/6_final.odb \

@@ -56,7 +56,7 @@ export PLACE_DENSITY = 0.50
 # Timing repair waits for the hooks: the SRAM clock pins join the register
 # tree first, and the SDC is read again to move the port budgets onto it.
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/cts_detach_macros.tcl
-export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts_tree.tcl
 export LLC_FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

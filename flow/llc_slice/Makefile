@@ -16,8 +16,24 @@ ORFS = $(MAKE) -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
 
 RESULTS = $(WORK_HOME)/results/asap7/llc_slice/base
 
+# The tree stage is the flow's, with the project's hooks; its repair runs in
+# a session of its own (flow/cts_repair.tcl), whose database becomes 4_cts.
+# The flow's own run target drops the exit status, so the output is checked.
+define slice_cts
+	$(ORFS) $(RESULTS)/4_1_cts.odb
+	rm -f $(RESULTS)/4_2_cts_repair.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	test -f $(RESULTS)/4_2_cts_repair.odb
+	cp $(RESULTS)/4_2_cts_repair.odb $(RESULTS)/4_cts.odb
+	cp $(RESULTS)/4_2_cts_repair.sdc $(RESULTS)/4_cts.sdc
+endef
+
 $(RESULTS)/4_cts.odb:
-	$(ORFS) cts
+	$(slice_cts)
+
+.PHONY: cts
+cts:
+	$(slice_cts)
 REPORTS = $(WORK_HOME)/reports/asap7/llc_slice/base
 BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/llc_bank/abstract
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef

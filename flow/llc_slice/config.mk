@@ -89,7 +89,7 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/global_connect.tcl
 # port budgets count from the built tree. The banks' clock pins are sinks
 # whose insertion delay comes from their Liberty view.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/llc_slice/cts_wires.tcl
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/llc_slice/cts_repair.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/llc_slice/cts_tree.tcl
 export LLC_FLOW_SDC = $(SLICE_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -30,6 +30,8 @@ M-1 fix in the bank (25e3444)               9 of 10 identical; ``errors``
                                             differs from cycle 8112
 gates of eight flops on port-driven         11 of 11 identical against
 enables, both levels                        ``7d2a5cf``
+bank entries load the bus while free        11 of 11 identical against
+(gates opened by the valid bit)             ``7d2a5cf``
 ==========================================  ===============================
 
 The M-1 fix is a change of function, not a restructuring. The first
@@ -56,9 +58,10 @@ A first version of the script also archived the reference's testbench, so
 runs added later (``sweep``, ``stream``) stopped early on the reference
 side and compared as different. Both sides now take the current testbench.
 
-The gates of eight flops (``llc_gated_register``) were compared against the
-commit before them, ``scripts/compare_rtl_traces.sh 7d2a5cf``, since the
-first passing RTL lacks the M-1 fix::
+The gates of eight flops (``llc_gated_register``), and then the bank's
+entries loading the bus while free, were each compared against the commit
+before the gates, ``scripts/compare_rtl_traces.sh 7d2a5cf``, since the
+first passing RTL lacks the M-1 fix. Both gave::
 
    PASS +test=directed: 6569 cycles identical
    PASS +test=errors: 9034 cycles identical

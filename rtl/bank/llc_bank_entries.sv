@@ -226,12 +226,16 @@ module llc_bank_entries (
     end
 
     // Header fields
+    // A free entry loads the bus in every cycle, so its gates open on the
+    // registered valid bit alone and no port reaches a gate's enable. A free
+    // entry's fields are read by nothing, and the cycle that allocates it
+    // loads the same values as before. With the enable one AND behind the
+    // bus, the gates missed setup by 180 to 600 ps after the tree: a gate is
+    // clocked ahead of its flops, and the bus arrives at 65% of the cycle.
     // The header loads through gates of eight flops each, as the line bytes
-    // do. One gate for all 115 flops sat at the root of a deep gated branch,
-    // so the tree clocked it about 220 ps ahead of its flops, and its enable,
-    // one AND behind the bus, could not reach it in the bank's share of the
-    // cycle. Bits, LSB first: write, config, full, domain, tag, set, id and
-    // the byte enables.
+    // do, since one gate over 115 flops sat at the root of a deep gated branch
+    // about 220 ps ahead of them. Bits, LSB first: write, config, full,
+    // domain, tag, set, id and the byte enables.
     localparam int HEADER_BITS = 115;
 
     logic [HEADER_BITS-1:0] header_next;
@@ -250,7 +254,7 @@ module llc_bank_entries (
       .WIDTH (HEADER_BITS)
     ) u_header (
       .clk     (clk),
-      .enable  (allocate[entry]),
+      .enable  (~valid[entry]),
       .scan_en (scan_en),
       .d       (header_next),
       .q       (header)
@@ -282,10 +286,10 @@ module llc_bank_entries (
     end
 
     // Line bytes
-    // A byte loads on arrival, or on a merge when its enable is clear. Every
-    // byte has its own gate because a per-bit hold mux costs more. The data
-    // select follows the registered merge, not the allocation, because an
-    // entry under merge is valid and is never allocated in the same cycle.
+    // A byte loads while the entry is free, as the header does, or on a merge
+    // when its enable is clear. Every byte has its own gate because a per-bit
+    // hold mux costs more. The data select follows the registered merge,
+    // because an entry under merge is valid and so never loads the bus.
     logic [511:0] data;
 
     for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_byte
@@ -293,7 +297,7 @@ module llc_bank_entries (
 
       llc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (allocate[entry] | (merge_here & ~byte_en[byte_index])),
+        .enable    (~valid[entry] | (merge_here & ~byte_en[byte_index])),
         .scan_en   (scan_en),
         .gated_clk (byte_clk)
       );
@@ -426,9 +430,9 @@ module llc_bank_entries (
       end
     end
 
-    // The entry loads through gates of eight flops each, for the reason the
-    // request header does. Bits, LSB first: domain, reserved, poison, tag,
-    // set, id, way and the line.
+    // A free entry loads the bus in every cycle, through gates of eight
+    // flops each, for the reasons the request entries do. Bits, LSB first:
+    // domain, reserved, poison, tag, set, id, way and the line.
     localparam int FILL_BITS = 565;
 
     logic [FILL_BITS-1:0] entry_next;
@@ -447,7 +451,7 @@ module llc_bank_entries (
       .WIDTH (FILL_BITS)
     ) u_entry (
       .clk     (clk),
-      .enable  (fill_allocate[entry]),
+      .enable  (~fill_entry_valid[entry]),
       .scan_en (scan_en),
       .d       (entry_next),
       .q       (entry_q)

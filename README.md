@@ -28,7 +28,9 @@ so its run time is not known. Every run that decided something is in
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on
 an enable from a port go through clock gates of at most eight flops
-(`llc_gated_register`), because the tree stage missed setup on the bank's
+(`llc_gated_register`), and the bank's request and fill entries load the
+bus in every cycle while free, so that no bank port reaches a gate's
+enable, because the tree stage missed setup on the bank's
 request-entry gate enables by 600.8 ps (`runs/llc_bank_pass3.rst`) and the
 top's deep gated entries cost about 16,000 hold buffers
 (`runs/llc_slice_route.rst`); the port traces of all eleven bench runs are

@@ -229,3 +229,33 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_bank_pass3.rst
+   * - bank, request entries off the ports (build/llc_bank)
+     - 95d53a1
+     - global routing; detailed routing started
+     - -28.1 (tree, flow estimate); -150.9 with global-route parasitics
+     - -0.57 (tree)
+     - +7.3 (tree, flow estimate)
+     - 0
+     - -
+     - -
+     - llc_bank_pass4.rst
+   * - bank, every large gate split (trial, not committed)
+     - 95d53a1 and a local change
+     - clock tree, dropped
+     - -1,419.5 (tree, before repair)
+     - -2,610.6 (before repair)
+     - -173.7 (before repair)
+     - -
+     - -
+     - -
+     - llc_bank_pass4.rst
+   * - slice on the eight-flop gates (build/llc_slice)
+     - 95d53a1
+     - placement; clock tree stopped
+     - -544.1 placed (bank's tree-stage views); -950.9 after the tree, before repair
+     - -343.4 placed
+     - +37.2 placed; -143.5 after the tree
+     - -
+     - -
+     - -
+     - llc_slice_gates.rst

@@ -1,0 +1,120 @@
+Bank fourth pass: clock gates off the request ports
+===================================================
+
+The third pass (*Bank third pass: outline for 52% and clock gate copies*)
+ended the tree stage at -600.8 ps, on the request entries' clock-gate
+enables. This pass changed the RTL where those enables are formed, split
+the tree stage's repair into a session of its own, and took the bank from
+synthesis through global routing into detailed routing
+(``build/llc_bank``, 8 threads).
+
+Clock arrival at the clock gates
+--------------------------------
+
+The tree builder hangs each clock gate on the root tree and balances its
+gated branch against the free-running registers, so a gate is clocked one
+branch ahead of its flops. Measured on the tree stage's database of this
+pass (``build/llc_bank``, ``4_1_cts.odb``, SS, placement parasitics), with
+the mean register arrival at 494 ps:
+
+===========================================  =======  ===================
+clock gates                                  gates    mean arrival at CLK
+===========================================  =======  ===================
+request header groups of eight flops         60       459.8 ps
+request line bytes (eight flops each)        256      461.7 ps
+fill entry groups of eight flops             142      462.2 ps
+set state, one a set (25 flops)              64       449.7 ps
+L3 pipeline register                         1        412.3 ps
+L1 and L2 pipeline registers                 2        358 ps
+memory queue header slots (65 flops)         8        376.4 ps
+tag write buffer (882 flops)                 1        311.7 ps
+data array line register (576 flops)         1        296.4 ps
+memory queue line slots (512 flops)          3        291.0 ps
+response queue entries (532 flops)           6        270.8 ps
+===========================================  =======  ===================
+
+A gate over eight flops drives them directly and is clocked about 34 ps
+ahead of the mean; a gate over 500 flops, about 220 ps.
+
+RTL changes
+-----------
+
+- Registers that load on an enable formed from a port go through gates of
+  at most eight flops (``llc_gated_register``): the request headers and the
+  fill entries in the bank, and at the top the request FIFO, fill buffer
+  and memory-side entries.
+- With that alone the tree stage's repair still held -178 ps on the
+  request line bytes' gates, whose enable is one AND behind ``req_valid``
+  at 65% of the cycle. The bank's request and fill entries now load the
+  bus in every cycle while free, so their gates open on the registered
+  valid bit alone. A free entry's fields are read by nothing, and the
+  cycle that allocates an entry loads the same values as before.
+
+Both changes left the port traces of all eleven bench runs identical to
+``7d2a5cf`` (*Port traces against the first passing RTL*).
+
+Repair in a session of its own
+------------------------------
+
+In the tree stage's own session, ``repair_design`` stopped with signal 11
+in ``RepairDesign::repairDriver`` on a pin of a buffer that the scan
+regroup had removed (78 buffers left without loads). The repair now runs
+from the tree stage's database in a new session (``flow/cts_repair.tcl``,
+both levels), and completed.
+
+Results
+-------
+
+Synthesis gave 68,349 cells. Flow figures at SS, both corners loaded:
+
+=====================================  ==================  ==================
+figure                                 third pass          this pass
+=====================================  ==================  ==================
+mean register clock arrival            491.7 ps            494.6 ps
+setup WNS before repair                -1,023.9 ps         -382.4 ps
+setup WNS after repair                 -600.8 ps           -28.1 ps
+setup TNS after repair                 -988.6 ns           -0.57 ns
+hold after repair                      -37.8 ps            +7.3 ps
+hold buffers                           1,340               4,090
+SLVT share                             23.1%               19.2%
+global route overflow                  -                   0
+setup WNS, global-route parasitics     -                   -150.9 ps
+=====================================  ==================  ==================
+
+Before repair the worst endpoints were the memory queue's line-slot gate
+enables (-382.4 ps), its header slots' gate enables (-226.6 ps) and the
+tag write buffer's gate enable (-146.3 ps), all gates over 65 to 882 flops.
+After repair the worst path runs from ``req_header[49]`` through the FILL
+id compare of the request entries into the credit count ``owed``
+(-28.1 ps); the capture flop is clocked 54 ps below the mean.
+
+Trial: every large gate split, dropped
+--------------------------------------
+
+A copy of the tree (``/work/next``, not committed) also split the memory
+queue's header and line slots and output register, the response queue's
+entries and output register, the tag write buffer and the data array's
+line register into gates of eight flops, leaving the L1, L2 and L3
+registers, the lookup's last-write register, the decode registers and the
+clean sequencer on single gates. It was taken through the tree stage on 4
+threads:
+
+=====================================  ==================  ==================
+figure (flow, SS, before repair)       this pass           trial
+=====================================  ==================  ==================
+cells at synthesis                     68,349              73,946
+sinks on the macros' tree              550                 1,526
+mean register clock arrival            494.6 ps            538.0 ps
+setup WNS                              -382.4 ps           -1,419.5 ps
+setup TNS                              -56.6 ns            -2,610.6 ns
+hold WNS                               -72.4 ps            -173.7 ps
+=====================================  ==================  ==================
+
+The split gates came within about 50 ps of the new mean, but the gates left
+whole (L1, L2, the lookup's last-write register) stayed near 300 ps and the
+SRAM clock pins were hung at 527 to 775 ps. The worst endpoints were the
+tag array's decoded outputs (268 endpoints, -1,419.5 ps), the tag write
+buffer's new gate enables (-1,178 ps), the lookup's last-write register
+(-1,060 ps) and the memory queue's slot gates (-1,016 ps). The causes of
+those paths were not read before the trial was stopped, and it was not
+repaired or routed.

@@ -67,6 +67,20 @@ mutants over all modules and 18 of 20 in control logic caught. The control
 survivors were ``fill_first`` stuck at 0 in ``llc_bank_entries`` and a bit
 of ``clear_set`` inverted in ``llc_bank``.
 
+On the RTL with the gates of eight flops and the free entries loading the
+bus (``95d53a1``), ``make ci-function`` (``build/signoff/ci_slice``) passed
+coverage at both levels (545 points at the slice, the same four exclusions)
+and the slice's mutants with 27 of 30 caught over all modules and 18 of 20
+in control logic, on a redrawn set. The survivors were::
+
+   survivor 3 (all): llc_secded29_dec.sv:26, a tag decoder's syndrome bit 2 stuck at 0
+   survivor 16 (all): llc_memory_output.sv:69, push_popped stuck at 1
+   survivor 23 (all): llc_fill_buffer.sv:60, send stuck at 1 in the last-pick select
+   survivor 93 (control): llc_bank_entries.sv:394, fill_first stuck at 0
+   survivor 109 (control): llc_bank.sv:91, clear_set bit 2 inverted
+
+None of them has a new test yet.
+
 Limits
 ------
 

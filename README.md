@@ -61,35 +61,37 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | SLVT share | <= 32% per level | bank 24.1% routed, top 15.8% after the tree | `scripts/check_targets.py`, tree stage log |
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 287, all shifted in the routed netlist; top 36 of at most 287 | `scripts/scan_shift.sh` on the routed bank, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
-| mutants | 26 of 30, 14 of 20 | slice 28 of 30, 18 of 20; bank's own run 26 of 30, 16 of 20 with `+test=counters` | `signoff --only mutants` (CI), `signoff run signoff/llc_bank.toml --only mutants` |
+| mutants | 26 of 30, 14 of 20 | slice 27 of 30, 18 of 20 on `95d53a1`; bank's own run 26 of 30, 16 of 20 with `+test=counters` on `7d2a5cf` | `signoff --only mutants` (`make ci-function`, `runs/coverage.rst`), `signoff run signoff/llc_bank.toml --only mutants` |
 | static IR drop | 1.5% bank, 1.0% top | bank 0.90% (6.3 mV); top not routed | `signoff run` on build/bank_c |
 | DRC, LVS | clean | bank: no DRC violation, LVS passed; top not routed | `signoff run` on build/bank_c |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 
 ## Open findings
 
-- The bank's request entries gate their clocks from the request ports.
-  The gates are clocked about 200 ps ahead of the registers, which takes
-  that time from the port budget (setup -218 ps after the tree on the old
-  core, -600.8 ps on the core sized for 52%, where the entries lie further
-  from the pins). Copies of the gates near their flops did not help: the
-  tree still clocks a gate ahead of its branch (`runs/llc_bank_pass3.rst`).
-- The top's clock tree reaches its registers at about 1.1 ns at SS. Each
-  of its request FIFO, fill-buffer and memory-side output entries is one
-  gated net of 576 or 640 flops, and the free-running registers are
-  delayed to match those subtrees. The spread against the banks' clock
-  pins costs about 16,000 hold buffers on paths into and out of the banks.
+- The tree builder clocks a clock gate one gated branch ahead of its flops,
+  about 220 ps for a gate over 500 flops and about 35 ps for one over
+  eight. The bank's request and fill entries now load while free, on gates
+  opened by their valid bits, and the bank's tree stage ended at -28.1 ps
+  after repair (`runs/llc_bank_pass4.rst`). Its large gates on internal
+  enables (memory queue, tag write buffer) were the worst endpoints before
+  repair. A trial that split them as well made the tree stage far worse
+  (-1,419.5 ps before repair) for causes not yet read.
+- The top's tree stage on its eight-flop gates balanced the hub's registers
+  near 1,180 ps against the banks' registers (pins near 660 ps plus the
+  bank's 517 to 572 ps of insertion), and was stopped at -950.9 ps setup
+  and -143.5 ps hold before repair, with the paths not yet read
+  (`runs/llc_slice_gates.rst`). The slice's routing waits for it.
+- The banks' fill credits reach the hub's bus decision about 500 ps after
+  they leave a far bank (-544.1 ps placed with the bank's tree-stage
+  views), and a bus data bit into a bank is one BUFx10 over four bank pins
+  with 2,740 ps of slew at placement.
 - The global router takes M7 as unreachable above a bank whose
   obstructions fill M1 to M6. The slice's global route puts an obstructed
   M8 in the router's range so that M7 keeps its tracks over the banks
   (`runs/llc_slice_route.rst`).
-- The banks' fill credits reach the hub's bus decision about 500 ps after
-  they leave a far bank, which limits the top's setup.
-- The bank stood at 54.3% utilization after routing against 52% +- 2. Its
-  floorplan now plans 16% growth for the tree and repair, which has not
-  been routed yet.
 - Mutants that survive are listed in `runs/coverage.rst` and in the bank's
-  sign-off report.
+  sign-off report; none of the five slice survivors on the current RTL has
+  a new test yet.
 
 ## Running it
 

@@ -64,6 +64,26 @@ that the tree's wire repair added. With the bank's insertion of 517 to
 572 ps from its view, the banks' registers sit near 1,200 ps, which is
 where the tree builder's latency balancing put the hub's registers. The
 earlier tree stage with 20 macro-tree sinks (``build/slice_d``, *Slice
-global routing over the banks*) had a hub mean of 1,110 ps. Where the
--950.9 ps setup and -143.5 ps hold come from was not read before the runs
-were stopped, so the slice's tree, global and detailed routing wait for it.
+global routing over the banks*) had a hub mean of 1,110 ps.
+
+The failing endpoints of the second run's database before repair, grouped
+(same session, SS, placement parasitics, the bank's tree-stage view):
+
+=========  =========  ==============================================
+endpoints  worst      where
+=========  =========  ==============================================
+33         -1,010 ps  ``scan_out`` ports
+570-658    -590 to    pins of ``u_bank_0``, ``u_bank_1``,
+each       -700 ps    ``u_bank_6`` and ``u_bank_7``
+8 to 64    -472 to    the configuration decoder's guides and state
+           -580 ps
+640        -529 to    the hub's bus registers (``bus_header``,
+           -548 ps    ``bus_data``, ``bus_byte_en``)
+288        -432 ps    the memory-side output entries' gate enables
+2,264      -235 ps    the memory-side output entries' flops
+=========  =========  ==============================================
+
+Paths into the bank pins and out to the scan ports lose most: the hub's
+registers launch at about 1,300 ps, while the banks' pins capture against
+their own insertion from the view. The slice's tree, global and detailed
+routing wait for a tree that clocks the hub earlier.

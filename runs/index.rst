@@ -231,13 +231,13 @@ means the figure was not measured in that run.
      - llc_bank_pass3.rst
    * - bank, request entries off the ports (build/llc_bank)
      - 95d53a1
-     - global routing; detailed routing started
+     - GDS
      - -28.1 (tree, flow estimate); -150.9 with global-route parasitics
      - -0.57 (tree)
      - +7.3 (tree, flow estimate)
      - 0
-     - -
-     - -
+     - 0 after eight iterations
+     - 12,744 (cells besides fill)
      - llc_bank_pass4.rst
    * - bank, every large gate split (trial, not committed)
      - 95d53a1 and a local change

@@ -5,8 +5,7 @@ The third pass (*Bank third pass: outline for 52% and clock gate copies*)
 ended the tree stage at -600.8 ps, on the request entries' clock-gate
 enables. This pass changed the RTL where those enables are formed, split
 the tree stage's repair into a session of its own, and took the bank from
-synthesis through global routing into detailed routing
-(``build/llc_bank``, 8 threads).
+synthesis to GDS (``build/llc_bank``, 8 threads).
 
 Clock arrival at the clock gates
 --------------------------------
@@ -87,6 +86,21 @@ tag write buffer's gate enable (-146.3 ps), all gates over 65 to 882 flops.
 After repair the worst path runs from ``req_header[49]`` through the FILL
 id compare of the request entries into the credit count ``owed``
 (-28.1 ps); the capture flop is clocked 54 ps below the mean.
+
+Detailed routing and GDS
+------------------------
+
+Detailed routing of the global-route database took 2 h 16 min on 8
+threads (peak 38.4 GB). Violations after each iteration::
+
+   42108  8678  6938  438  152  27  16  16  0
+
+The flow's fill, final report and GDS followed (``6_final.gds``). The
+final database holds 12,744 um2 of standard cells besides fill, 550 clock
+gates, 15,445 flops, 3,445 clock buffers and 14,392 repair buffers
+(hold buffers among them), with 15,987 um2 of macros in a core of
+55,289 um2. The picture of the GDS is ``llc_bank_routed.png``
+(``scripts/gds_picture.py``).
 
 Trial: every large gate split, dropped
 --------------------------------------

@@ -10,20 +10,19 @@ This is revision A0. The specification is in `doc/interface.rst` and
 
 ![The slice after its clock tree: eight banks in two rows facing the spine, the hub at mid-width, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_tree.png)
 
-**The design is not signed off.** The bank is routed with no violation
-left by the router and streamed to GDS (`build/bank_c`), and `signoff` has
-run whole on it (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, IR,
-equivalence and gate-level simulation; mutants, structure, clocks and
-electrical fail, and slack is open). Structure has since had its
-`[[allow]]` list, checked on a placed bank. The core has been sized again
-for 52% after routing (`runs/llc_bank_pass3.rst`); that pass reached the
-tree stage only, at -600.8 ps, and was not routed. Every item that fails is in
-`signoff/pending`, and its layout is in `runs/llc_bank_routed.png`. The
-top is placed, has its clock tree and a global route with 50 overflows,
-but is not routed in detail, so it has no GDS and no whole `signoff` run yet. Neither
-level meets setup at SS. `make signoff` has not yet been run end to end,
-so its run time is not known. Every run that decided something is in
-`runs/index.rst`.
+**The design is not signed off.** The bank was built again on the current
+RTL (`95d53a1`) and routed to GDS with no violation left by the router
+(`build/llc_bank`, `runs/llc_bank_pass4.rst`): its tree stage ended at
+-28.1 ps setup and +7.3 ps hold in the flow's estimate, and global routing
+had no overflow. Its picture is `runs/llc_bank_routed.png`. The figures
+of the earlier routed bank's whole `signoff` run (`build/bank_c`, older
+RTL) stand in `signoff/pending` until the new run's replace them. The
+top is placed on the current RTL (-544.1 ps with the bank's tree-stage
+views), but its tree stage was stopped before repair at -950.9 ps
+(`runs/llc_slice_gates.rst`), so it has no route, no GDS and no whole
+`signoff` run yet. Neither level meets setup at SS. `make signoff` has not
+yet been run end to end, so its run time is not known. Every run that
+decided something is in `runs/index.rst`.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on

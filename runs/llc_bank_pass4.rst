@@ -102,6 +102,42 @@ gates, 15,445 flops, 3,445 clock buffers and 14,392 repair buffers
 55,289 um2. The picture of the GDS is ``llc_bank_routed.png``
 (``scripts/gds_picture.py``).
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/llc_bank.toml -j 8`` on the routed bank
+(``build/signoff/bank``, 62 min) ended SIGNOFF FAIL: 24 checks passed,
+among them DRC, LVS, equivalence, gate-level simulation, IR, power,
+coverage, mutants, structure and crossings; slack, clocks and electrical
+are open, and record failed because the figures in ``runs/signoff.csv``
+were the earlier routed bank's (core and die area, power, setup slack).
+
+==========================  =====================  =====================
+figure (sign-off)           earlier routed bank    this pass
+==========================  =====================  =====================
+setup WNS, SS, func         -265.9 ps              -209.7 ps
+endpoints missing setup     1,701 of 32,942        1,009 of 33,138
+output setup, SS            -59.7 ps               -95.5 ps
+hold WNS, FF                -53.3 ps               -48.4 ps
+clock slew over 60 ps (TT)  39 pins, 119.5 ps      8 pins, 109.0 ps
+pins over 320 ps slew (SS)  263                    55
+port registers' skew        11 pins over           met
+power                       58.4 mW                72.4 mW
+==========================  =====================  =====================
+
+The worst setup path now starts at the tag write buffer, whose single
+gate over 882 flops clocks ``buffer_set`` at 604 ps, and runs through the
+set compare and the bypass select into a tag decoder's error flag
+(-209.7 ps). The worst hold misses are scan inputs of the same buffer.
+The flow's tree-stage estimate for this database had been -28.1 ps; the
+global-route estimate, -150.9 ps. The slowest output is ``mem_data``,
+behind the memory queue's single output gate.
+
+``scripts/check_targets.py`` on ``6_final.odb``: utilization 52.0%
+(12,744 um2 of cells and 15,987 um2 of macros in 55,289 um2), SLVT 19.2%,
+56 chains of at most 288 flops. ``scripts/scan_shift.sh`` shifted all 56
+chains of ``6_final.v`` (428 cycles, 0 failed).
+
 Trial: every large gate split, dropped
 --------------------------------------
 

@@ -14,9 +14,12 @@ This is revision A0. The specification is in `doc/interface.rst` and
 RTL (`95d53a1`) and routed to GDS with no violation left by the router
 (`build/llc_bank`, `runs/llc_bank_pass4.rst`): its tree stage ended at
 -28.1 ps setup and +7.3 ps hold in the flow's estimate, and global routing
-had no overflow. Its picture is `runs/llc_bank_routed.png`. The figures
-of the earlier routed bank's whole `signoff` run (`build/bank_c`, older
-RTL) stand in `signoff/pending` until the new run's replace them. The
+had no overflow. Its whole `signoff` run ended SIGNOFF FAIL with 24
+checks passing, DRC, LVS, IR and equivalence among them; slack (-209.7 ps
+setup at SS, -48.4 ps hold at FF), clocks (clock slew at TT) and
+electrical (55 pins over the slew limit) are open in `signoff/pending`,
+and record failed on figures from the earlier bank. Its picture is
+`runs/llc_bank_routed.png`. The
 top is placed on the current RTL (-544.1 ps with the bank's tree-stage
 views), but its tree stage was stopped before repair at -950.9 ps
 (`runs/llc_slice_gates.rst`), so it has no route, no GDS and no whole
@@ -42,27 +45,27 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -19.5 ps placed (goal -59); -265.9 ps routed | bank pairs (`runs/llc_bank_congestion.rst`); `signoff run` on build/bank_c (`runs/llc_bank_pass2.rst`) |
-| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -536 ps placed; -346.1 ps after the tree (flow estimate), -656.4 ps with global-route parasitics | build/slice_d, `runs/llc_slice_route.rst` |
-| hold | >= 0 at SS and FF | bank -53.3 ps routed (FF); top -33.2 ps after the tree (flow estimate) | same runs |
+| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -28.1 ps after the tree (flow estimate); -209.7 ps routed, 1,009 endpoints | `signoff run` on build/llc_bank (`runs/llc_bank_pass4.rst`) |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -544.1 ps placed with the bank's tree-stage views; tree stage stopped at -950.9 ps before repair | build/llc_slice (`runs/llc_slice_gates.rst`) |
+| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top -143.5 ps after the tree, before repair | same runs |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
-| bank cells | about 27,000 (planned 54,000, size check 81,000) | 68,032 at synthesis (commit 25e3444) | flow synthesis in build/bank_b, `runs/llc_bank_inputs.rst` for the history |
+| bank cells | about 27,000 (planned 54,000, size check 81,000) | 68,349 at synthesis (commit 95d53a1) | flow synthesis in build/llc_bank, `runs/llc_bank_inputs.rst` for the history |
 | top cells | about 16,000 (planned 32,000) | 38,232 at synthesis after the bus restructure | `runs/llc_slice_late_selects.rst` |
 | SRAM macros | 104 | 104 | both syntheses |
 | `ECC_LANES` | 4 to 8, nearest 27,000 cells | 4 | `runs/llc_bank_synth.rst` |
-| utilization in the partition | 52% | 54.3% routed on the 5% allowance (build/bank_c); 52.9% planned from the placed cells on the 16% allowance, not routed | `scripts/check_targets.py` on build/bank_c, `scripts/check_floorplan.py` (`runs/llc_bank_pass3.rst`) |
+| utilization in the partition | 52% | 52.0% routed | `scripts/check_targets.py` on build/llc_bank (`runs/llc_bank_pass4.rst`) |
 | outline | 2.5:1 | 2.499:1, banks of 295.5 x 182.5 um | `scripts/check_targets.py` on the placed top |
 | channels between partitions | <= 12 um | 10.0 um | same |
 | keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | same |
 | routing layers | M1-M6 bank, M1-M7 top | settings and databases as required | `scripts/check_floorplan.py` |
-| SLVT share | <= 32% per level | bank 24.1% routed, top 15.8% after the tree | `scripts/check_targets.py`, tree stage log |
-| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 287, all shifted in the routed netlist; top 36 of at most 287 | `scripts/scan_shift.sh` on the routed bank, `scripts/check_targets.py` |
+| SLVT share | <= 32% per level | bank 19.2% routed, top 15.8% after the tree (build/slice_d) | `scripts/check_targets.py`, tree stage log |
+| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, all shifted in the routed netlist (build/llc_bank); top 36 of at most 278 placed | `scripts/scan_shift.sh`, `scripts/check_targets.py`, `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 27 of 30, 18 of 20 on `95d53a1`; bank's own run 26 of 30, 16 of 20 with `+test=counters` on `7d2a5cf` | `signoff --only mutants` (`make ci-function`, `runs/coverage.rst`), `signoff run signoff/llc_bank.toml --only mutants` |
-| static IR drop | 1.5% bank, 1.0% top | bank 0.90% (6.3 mV); top not routed | `signoff run` on build/bank_c |
-| DRC, LVS | clean | bank: no DRC violation, LVS passed; top not routed | `signoff run` on build/bank_c |
+| static IR drop | 1.5% bank, 1.0% top | bank 1.13% (7.9 mV); top not routed | `signoff run` on build/llc_bank |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top not routed | `signoff run` on build/llc_bank |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 
 ## Open findings

@@ -111,6 +111,9 @@ among them DRC, LVS, equivalence, gate-level simulation, IR, power,
 coverage, mutants, structure and crossings; slack, clocks and electrical
 are open, and record failed because the figures in ``runs/signoff.csv``
 were the earlier routed bank's (core and die area, power, setup slack).
+``signoff run signoff/llc_bank.toml --record --only placement,power,slack``
+(``build/signoff/bank_record``) then renewed those figures in
+``runs/signoff.csv``; the whole run was not repeated after it.
 
 ==========================  =====================  =====================
 figure (sign-off)           earlier routed bank    this pass

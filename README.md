@@ -18,7 +18,8 @@ had no overflow. Its whole `signoff` run ended SIGNOFF FAIL with 24
 checks passing, DRC, LVS, IR and equivalence among them; slack (-209.7 ps
 setup at SS, -48.4 ps hold at FF), clocks (clock slew at TT) and
 electrical (55 pins over the slew limit) are open in `signoff/pending`,
-and record failed on figures from the earlier bank. Its picture is
+and record failed on figures from the earlier bank, since renewed in
+`runs/signoff.csv` by a recording run. Its picture is
 `runs/llc_bank_routed.png`. The
 top is placed on the current RTL (-544.1 ps with the bank's tree-stage
 views), but its tree stage was stopped before repair at -950.9 ps

@@ -83,13 +83,15 @@ rises, edge 2            synchronized reset high
 rises, edge 3            epoch steps by one
 rises, edge 4            the banks' ``rst_n`` high, clearing starts
 rises, edge 70           release count at 68
-rises, edge 71 or later  ports active once every ``cfg_ready`` is high
+rises, edge 71 or later  ports active once every ``cfg_ready`` is high,
+                         as registered at the hub
 =======================  ====================================================
 
 The release count keeps both ports inactive for the 70 cycles after
 ``rst_n`` rises, as the specification requires, even if a bank finishes its
-clear early. A bank that takes longer delays the ports until its
-``cfg_ready`` rises. ``req_active`` and ``mem_active`` come from one
+clear early. A bank that takes longer delays the ports until the cycle after its
+``cfg_ready`` rises, since the hub registers the eight ``cfg_ready``
+outputs before it uses them. ``req_active`` and ``mem_active`` come from one
 register.
 
 The 4-bit epoch register has no reset. It steps once in the cycle after
@@ -134,8 +136,11 @@ bank has a free fill entry, choosing round robin, so a bank that holds its
 fill entries stops no fill for another bank. The hub counts each bank's
 free entries, four for requests and two for fills, and sends only to a
 bank with room of the right kind. The count falls when a
-transfer is sent and rises on the bank's ``req_credit`` or
-``req_fill_credit``. Requests leave the FIFO in order, so a head blocked on
+transfer is sent and rises one cycle after the bank's ``req_credit`` or
+``req_fill_credit``, which the hub registers first: a far bank's credit
+takes most of a cycle to reach the hub, and the pick behind it most of
+another (*Slice clock trunk to the banks* and *Slice on registered bank
+outputs*, in the run records). A later credit only delays a transfer. Requests leave the FIFO in order, so a head blocked on
 its bank's entries also holds the requests behind it.
 
 The bus and its eight valids leave registers. Every choice above is made
@@ -150,7 +155,7 @@ registered choice. Two facts keep the look-ahead short:
 
 * A returned credit always leaves room, so a bank's room after the edge is
   its credit, or else its count less what is sent now. The credits come
-  from the bank pins and are applied last.
+  from their registers and are applied last.
 * ``llc_round_robin_pick`` blocks each request with a mask that depends
   only on the last pick, so a late request bit passes a single AND-OR
   level.
@@ -195,8 +200,9 @@ sequence:
 
 #. ``cfg_drain`` rises and the head stays in place, which holds every
    request behind it. Fills still flow.
-#. Two cycles later, once every bank has seen ``cfg_drain`` and answered,
-   the hub waits for ``cfg_idle`` from all eight banks.
+#. Three cycles later, once every bank has seen ``cfg_drain`` and answered,
+   and the answer has passed the hub's register of the eight ``cfg_idle``
+   outputs, the hub waits for ``cfg_idle`` from all eight banks.
 #. The guide is written and ``cfg_stale`` pulses for one cycle on the same
    edge, and the ACK is queued.
 #. One cycle later ``cfg_drain`` falls and the head leaves the FIFO, which

@@ -44,7 +44,7 @@ repair_timing_helper -hold
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 global_connect
 

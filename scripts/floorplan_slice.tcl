@@ -106,20 +106,31 @@ foreach row [$block getRows] {
 }
 
 # CHANNELS AND MARGINS
-# Soft blockages keep the hub's logic in the spine. Buffers and clock cells
-# can still be legalized into the channels and margins.
-set core [$block getCoreArea]
-set soft {}
-for {set column 0} {$column < 3} {incr column} {
-  set x0 [expr {$margin_x + ($column + 1) * $bank_width + $column * $channel}]
-  foreach {y0 y1} [list $south_y $spine_low $north_y [expr {$north_y + $bank_height}]] {
-    lappend soft [list $x0 $y0 [expr {$x0 + $channel}] $y1]
+# The channels between the columns and the side margins beside the banks
+# take no cells, so their rows are removed. With soft blockages there, the
+# placer and the repairs put about 1,500 cells in the channel between the
+# middle columns, on the port nets from the north and south edges to the
+# hub, and the global route overflowed at the channel's sides, where only
+# M7 crosses the banks. Hard blockages over the channels left the taps of
+# the channel rows inside them. Without rows, those nets cross the banks
+# on M7, with their buffers in the spine and the edge strips.
+set bank_rows [list [um $south_y] [um $spine_low] [um $north_y] [um [expr {$north_y + $bank_height}]]]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {y0 y1} $bank_rows {
+    if {[$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
   }
 }
-foreach {y0 y1} [list $south_y $spine_low $north_y [expr {$north_y + $bank_height}]] {
-  lappend soft [list 0 $y0 $margin_x $y1]
-  lappend soft [list [expr {$die_width - $margin_x}] $y0 $die_width $y1]
-}
+utl::info FLW 906 "Removed $removed rows beside the banks"
+
+# Soft blockages keep the hub's logic out of the edge strips, where buffers
+# and clock cells can still be legalized.
+set soft {}
 lappend soft [list 0 0 $die_width $south_y]
 lappend soft [list 0 [expr {$north_y + $bank_height}] $die_width $die_height]
 foreach box $soft {

@@ -74,6 +74,11 @@ export DETAILED_ROUTE_END_ITERATION = 8
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+# Repair buffers on the port nets come to lie over the banks and in the
+# channels, whose hard blockages leave the nearest free row up to 95 um
+# away (half a bank's height), beyond the legalizer's default reach of 27
+# um. The reach is therefore 120 um in both directions.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 120}
 export SLICE_CLOCK_MUX_PATTERN ?= *u_clock_mux*
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/place_slice_clock_root.tcl
 
@@ -94,13 +99,13 @@ export LLC_FLOW_SDC = $(SLICE_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
-# Setup repair after the tree is left out at the top. Its worst paths run
-# from the banks' credits through the hub's logic, a loop that misses two
-# periods by about 390 ps, and repair shortened them from -428 to -278 ps in
-# 170 iterations of 5 s, then swung between -278 and -322 ps at 15 to 30 s an
-# iteration past its bound of 200, with or without the last-gasp phase. A
-# bound of 100 passes stopped it with signal 6.
-export LLC_SETUP_REPAIR_ARGS = none
+# Setup repair after the tree is bounded to 150 moves at the top. Before the
+# hub registered the banks' credits, idle and ready outputs, its worst paths
+# were a loop through the banks' credits that missed two periods by about
+# 390 ps, and repair shortened them from -428 to -278 ps in 170 iterations
+# of 5 s, then swung between -278 and -322 ps at 15 to 30 s an iteration
+# past its bound of 200 (a bound of 100 passes stopped it with signal 6).
+export LLC_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 150
 export LLC_SLVT_PERCENT = 32
 
 # REPORTS

@@ -49,9 +49,21 @@ module llc_config_decoder
   assign start_guide = start & (select == CFG_SELECT_GUIDE);
   assign arm_any = |write_value[INJECT_TAG_DOUBLE:INJECT_DATA_SINGLE];
 
-  // The drain is judged two cycles after it starts, once every bank has
-  // registered cfg_drain and answered on cfg_idle.
-  assign drained = (state == DRAIN) & (settle == 2'd2) & (&bank_idle);
+  // The banks' idle outputs are registered here first, since a far bank's
+  // takes most of a cycle to reach the hub. The drain is judged three
+  // cycles after it starts, once every bank has registered cfg_drain and
+  // its answer on cfg_idle has passed this register.
+  logic [BANKS-1:0] idle_held;
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      idle_held <= '0;
+    end else begin
+      idle_held <= bank_idle;
+    end
+  end
+
+  assign drained = (state == DRAIN) & (settle == 2'd3) & (&idle_held);
 
   // Guide writes are released one cycle after the update, so the request
   // behind them reaches its bank after the new guide and the stale pulse.
@@ -75,7 +87,7 @@ module llc_config_decoder
           end
         end
         DRAIN: begin
-          if (settle != 2'd2) begin
+          if (settle != 2'd3) begin
             settle <= settle + 1'b1;
           end
           if (drained) begin

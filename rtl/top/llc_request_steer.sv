@@ -85,10 +85,28 @@ module llc_request_steer
   logic [BANKS-1:0] request_sent;
   logic [BANKS-1:0] fill_sent;
 
+  // CREDITS FROM THE BANKS
+  // A far bank's credit takes most of a cycle to reach the hub, and the
+  // fill pick, the bypass decision and the word select behind it most of
+  // another, so the credits are registered here first and applied one
+  // cycle after they arrive. A later credit only delays a transfer.
+  logic [BANKS-1:0] request_credit_held;
+  logic [BANKS-1:0] fill_credit_held;
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      request_credit_held <= '0;
+      fill_credit_held <= '0;
+    end else begin
+      request_credit_held <= bank_req_credit;
+      fill_credit_held <= bank_fill_credit;
+    end
+  end
+
   // BANK ENTRY COUNTS
   // A returned credit always leaves room in its bank, so the room after
   // this edge is the credit or the count less what is sent now. The
-  // credits come from the banks' pins and are applied last.
+  // registered credits are applied last.
   logic [BANKS-1:0][2:0] request_free;
   logic [BANKS-1:0][1:0] fill_free;
   logic [BANKS-1:0] request_room_next;
@@ -106,7 +124,7 @@ module llc_request_steer
     llc_late_select #(
       .WIDTH (4)
     ) u_request_credit (
-      .select    (bank_req_credit[bank]),
+      .select    (request_credit_held[bank]),
       .when_high ({request_left != 3'd7, request_left + 3'd1}),
       .when_low  ({request_left != '0, request_left}),
       .out       ({request_room_next[bank], request_free_next})
@@ -115,7 +133,7 @@ module llc_request_steer
     llc_late_select #(
       .WIDTH (3)
     ) u_fill_credit (
-      .select    (bank_fill_credit[bank]),
+      .select    (fill_credit_held[bank]),
       .when_high ({fill_left != 2'd3, fill_left + 2'd1}),
       .when_low  ({fill_left != '0, fill_left}),
       .out       ({fill_room_next[bank], fill_free_next})

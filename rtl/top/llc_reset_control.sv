@@ -63,10 +63,21 @@ module llc_reset_control
   // The hub's run and each of the two port pins take copies of one
   // register, so that each copy can be placed at its own load. The keep
   // attribute stops synthesis from merging them.
+  // The banks' ready outputs are registered here first, since a far bank's
+  // takes most of a cycle to reach the hub.
   logic active;
   logic active_next;
+  logic [BANKS-1:0] ready_held;
 
-  assign active_next = !rst_sync_n ? 1'b0 : (active | (released & &bank_ready));
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ready_held <= '0;
+    end else begin
+      ready_held <= bank_ready;
+    end
+  end
+
+  assign active_next = !rst_sync_n ? 1'b0 : (active | (released & &ready_held));
 
   always_ff @(posedge clk) begin
     active <= active_next;

@@ -79,6 +79,14 @@ bank-eco-route:
 	$(BANK_FLOW) FLOW_VARIANT=eco \
 		run RUN_SCRIPT=$(PROJECT_DIR)/flow/llc_bank/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $(BANK_ECO_DIR)/6_1_fill.odb
+	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-eco-clean
+
+# Violations that the routing left are drawn again in a session of their
+# own, which reads and writes 6_1_fill, and the final report and GDS follow.
+.PHONY: bank-eco-clean
+bank-eco-clean:
+	$(BANK_FLOW) FLOW_VARIANT=eco \
+		run RUN_SCRIPT=$(PROJECT_DIR)/flow/llc_bank/eco_route_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean
 	cp $(BANK_ECO_DIR)/6_1_fill.sdc $(BANK_ECO_DIR)/6_final.sdc
 	$(BANK_FLOW) -j1 FLOW_VARIANT=eco do-6_report do-gds
 

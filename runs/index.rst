@@ -279,3 +279,23 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_trunk.rst
+   * - slice on registered bank outputs
+     - hub registers the banks' credit, idle and ready outputs
+     - global route (no repair); a second global route with repair started
+     - -225.9 placed; -164.8 after the tree and repair; -460.8 at global route
+     - -93.1 placed; -147.0 after the tree; -466.2 at global route
+     - +39.8 placed; +9.3 after the tree; -73.8 at global route
+     - 11
+     - -
+     - -
+     - llc_slice_registered_outputs.rst
+   * - bank ECO, full reroute
+     - 95d53a1
+     - GDS with 5 routing violations
+     - -119.1 (flow's final report)
+     - -18.5
+     - -
+     - 0
+     - 5
+     - -
+     - llc_bank_eco.rst

@@ -74,3 +74,31 @@ first passing RTL lacks the M-1 fix. Both gave::
    PASS +test=latency: 525 cycles identical
    PASS +test=stream: 6854 cycles identical
    PASS +test=counters: 822 cycles identical
+
+Registered bank outputs
+-----------------------
+
+The hub's registers on the banks' credit, idle and ready outputs (*Slice
+on registered bank outputs*) change the cycle in which a returned credit,
+a drained bank or a late ready is seen, so they are a change of timing at
+the ports, not a restructuring. Compared with the commit before them,
+``scripts/compare_rtl_traces.sh 1980bd1``::
+
+   FAIL +test=directed: ports differ first in cycle 1165
+   FAIL +test=errors: ports differ first in cycle 564
+   FAIL +test=sweep: ports differ first in cycle 11912
+   FAIL +test=random +seed=1: ports differ first in cycle 146
+   FAIL +test=random +seed=2: ports differ first in cycle 404
+   FAIL +test=backpressure: ports differ first in cycle 96
+   FAIL +test=reset: ports differ first in cycle 130
+   PASS +test=workload: 4989 cycles identical
+   PASS +test=latency: 525 cycles identical
+   FAIL +test=stream: ports differ first in cycle 96
+   FAIL +test=counters: ports differ first in cycle 96
+   exit 1
+
+With only the fill credit, idle and ready registered, ``backpressure``
+first differed in cycle 543 and ``stream`` in cycle 112, and ``counters``
+was identical; the request credit moved them to cycle 96. Every run still
+passes its own checks against the reference model in the bench, with the
+same throughput and latency figures.

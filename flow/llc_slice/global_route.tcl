@@ -34,6 +34,36 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 10 -allow_congestion -verbose
 
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The tree stage's hold repair put BUFx2 buffers at the request ports, and
+# some of them came to drive the long wire across a bank to the hub (65 fF,
+# 500 ps of slew, -460.8 ps at SS with global-route parasitics). As in the
+# flow's own global-route stage, slew, capacitance, setup (bounded) and
+# hold are repaired here on the routes' parasitics, each followed by
+# legalization and an incremental reroute of the changed nets.
+if {$::env(LLC_GRT_REPAIR)} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {$::env(LLC_SETUP_REPAIR_ARGS) ne "none"} {
+    repair_timing -setup {*}$::env(LLC_SETUP_REPAIR_ARGS)
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  global_route -end_incremental -allow_congestion
+}
+
 set guides 0
 set m8_guides 0
 foreach net [$block getNets] {

@@ -8,7 +8,7 @@ eight copies of one hardened partition, `llc_bank`, with 104 SRAM macros.
 This is revision A0. The specification is in `doc/interface.rst` and
 `doc/plan.rst`.
 
-![The slice after its clock tree: eight banks in two rows facing the spine, the hub at mid-width, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_tree.png)
+![The placed slice: eight banks in two rows facing the spine, the hub at mid-width in the spine, no cells in the channels between the banks, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_rows.png)
 
 **The design is not signed off.** The bank was built again on the current
 RTL (`95d53a1`) and routed to GDS with no violation left by the router
@@ -22,13 +22,16 @@ and record failed on figures from the earlier bank, since renewed in
 `runs/signoff.csv` by a recording run. Its picture is
 `runs/llc_bank_routed.png`. An ECO stage on the routed bank
 (`flow/llc_bank/eco.tcl`, `runs/llc_bank_eco.rst`) repairs hold, slew,
-clock-pin slew and setup on the routed database; its detailed routing has
-not yet finished, so the bank's sign-off files now name the ECO's results.
-The top was built again on the routed bank's views with a clock trunk of
-its own to the banks (`runs/llc_slice_trunk.rst`): placed at -398.8 ps, its
-tree stage ended at -421.4 ps setup and +2.0 ps hold, and its global route
-at -720.0 ps with 4,681 overflows, so it has no detailed route, no GDS and
-no whole `signoff` run yet. Neither level meets setup at SS. `make signoff`
+clock-pin slew and setup on the routed database and then routes the bank
+anew; it reached GDS with five routing violations at one tag macro's pins
+(the flow's final report: -119.1 ps setup at SS), and the bank's sign-off
+files name its results.
+The top was built again with the hub registering the banks' credit, idle
+and ready outputs, and without rows beside the banks
+(`runs/llc_slice_registered_outputs.rst`): placed at -225.9 ps, its tree
+stage ended at -164.8 ps setup and +9.3 ps hold after repair, and its
+global route at -460.8 ps with 11 overflows (4,681 before), so it has no
+detailed route, no GDS and no whole `signoff` run yet. Neither level meets setup at SS. `make signoff`
 has not yet been run end to end, so its run time is not known. Every run that
 decided something is in `runs/index.rst`.
 
@@ -41,7 +44,12 @@ enable, because the tree stage missed setup on the bank's
 request-entry gate enables by 600.8 ps (`runs/llc_bank_pass3.rst`) and the
 top's deep gated entries cost about 16,000 hold buffers
 (`runs/llc_slice_route.rst`); the port traces of all eleven bench runs are
-identical to the frozen RTL's (`runs/rtl_traces.rst`).
+identical to the frozen RTL's (`runs/rtl_traces.rst`). The hub then came to register the banks' credit, idle and
+ready outputs before it uses them, because the slice's placement missed
+setup by 398.8 ps on a loop from the banks' credits through the bus
+decision (`runs/llc_slice_trunk.rst`); that change moves port timing in
+nine of the eleven runs, with the bench's checks and figures unchanged
+(`runs/rtl_traces.rst`, *Registered bank outputs*).
 
 ## Targets
 
@@ -51,8 +59,8 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | target | required | measured | run |
 |---|---|---|---|
 | clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -28.1 ps after the tree (flow estimate); -209.7 ps routed, 1,009 endpoints | `signoff run` on build/llc_bank (`runs/llc_bank_pass4.rst`) |
-| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -398.8 ps placed; -421.4 ps after the tree; -720.0 ps at global route | build/llc_slice, build/slice_r3 (`runs/llc_slice_trunk.rst`) |
-| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top +2.0 ps after the tree, -160.8 ps at global route | same runs |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -225.9 ps placed; -164.8 ps after the tree; -460.8 ps at global route | build/llc_slice (`runs/llc_slice_registered_outputs.rst`) |
+| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top +9.3 ps after the tree, -73.8 ps at global route | same runs |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
@@ -65,7 +73,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | channels between partitions | <= 12 um | 10.0 um | same |
 | keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | same |
 | routing layers | M1-M6 bank, M1-M7 top | settings and databases as required | `scripts/check_floorplan.py` |
-| SLVT share | <= 32% per level | bank 19.2% routed, top 15.0% after the tree (build/slice_r3) | `scripts/check_targets.py`, tree stage log |
+| SLVT share | <= 32% per level | bank 19.2% routed, top 16.7% after the tree (build/llc_slice) | `scripts/check_targets.py`, tree stage log |
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, all shifted in the routed netlist (build/llc_bank); top 36 of at most 278 placed | `scripts/scan_shift.sh`, `scripts/check_targets.py`, `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
@@ -83,23 +91,27 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
   enables (memory queue, tag write buffer) were the worst endpoints before
   repair. A trial that split them as well made the tree stage far worse
   (-1,419.5 ps before repair) for causes not yet read.
-- The top's worst paths are a loop into and out of the banks: a far
-  bank's fill credit reaches the hub at 575 ps and the bus decision takes
-  940 ps more, and the bus's wires back into a bank take about 1,000 ps.
-  At placement the two halves miss two periods by about 390 ps, so no skew
-  between hub and banks closes both. The bank's credit and idle registers
-  are clocked at about 550 ps with 252 to 551 ps of slack at their D pins,
-  so clocking them early is open as a fix (`runs/llc_slice_trunk.rst`).
-- The top's global route overflows in the channel between the middle
-  columns, where the placer put 1,491 cells whose nets can leave only over
-  the banks' edges. Soft placement blockages over the channels left those cells in
-  place (`runs/llc_slice_trunk.rst`); hard blockages were not tried.
+- The top's worst paths were a loop from the banks' credits through the
+  bus decision back into the banks, which missed two periods by about 390
+  ps at placement; the hub now registers the banks' credit, idle and ready
+  outputs (`runs/llc_slice_registered_outputs.rst`). Its worst paths are
+  now the request ports into the bus registers, after a wire across a
+  bank, and `mem_ready` into the memory output's clock gates. At global
+  route, hold buffers that the tree stage put at the request ports drive
+  those wires (-460.8 ps); the slice's global-route stage now repairs on
+  the routes' parasitics, which has not yet been judged.
+- The channels and side margins beside the banks have no rows, and the
+  top's global route overflows at 11 places, against 4,681 when the placer
+  could fill the channel between the middle columns.
+- The bank's ECO routing leaves five violations at the pins of one tag
+  macro, and the cleaning round that reroutes their nets stopped on
+  `DRT-1231` at a pin of the scan enable's net (`runs/llc_bank_eco.rst`).
 - The global router takes M7 as unreachable above a bank whose
   obstructions fill M1 to M6. The slice's global route puts an obstructed
   M8 in the router's range so that M7 keeps its tracks over the banks
   (`runs/llc_slice_route.rst`).
 - Mutants that survive are listed with their reasons in `runs/coverage.rst`
-  (*Mutant survivors*). The bench's twelve runs took 47 to 49 s in
+  (*Mutant survivors*). The bench's twelve runs took 42 to 49 s in
   `signoff` on a loaded machine, over the 40 s limit.
 
 ## Running it

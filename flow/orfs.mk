@@ -82,13 +82,19 @@ bank-eco-route:
 	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-eco-clean
 
 # Violations that the routing left are drawn again in a session of their
-# own, which reads and writes 6_1_fill, and the final report and GDS follow.
+# own, which reads and writes 6_1_fill. The final report and GDS follow
+# even if that session stops (DRT-1231 stopped it once), so that sign-off
+# judges the layout; the target then fails.
 .PHONY: bank-eco-clean
 bank-eco-clean:
+	status=0; \
 	$(BANK_FLOW) FLOW_VARIANT=eco \
-		run RUN_SCRIPT=$(PROJECT_DIR)/flow/llc_bank/eco_route_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean
-	cp $(BANK_ECO_DIR)/6_1_fill.sdc $(BANK_ECO_DIR)/6_final.sdc
-	$(BANK_FLOW) -j1 FLOW_VARIANT=eco do-6_report do-gds
+		run RUN_SCRIPT=$(PROJECT_DIR)/flow/llc_bank/eco_route_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean \
+		|| status=1; \
+	grep -q "routing violations left" $(PROJECT_DIR)/build/llc_bank/logs/asap7/llc_bank/eco/6_0_eco_clean.log && status=1; \
+	cp $(BANK_ECO_DIR)/6_1_fill.sdc $(BANK_ECO_DIR)/6_final.sdc && \
+	$(BANK_FLOW) -j1 FLOW_VARIANT=eco do-6_report do-gds || status=1; \
+	exit $$status
 
 # ROUTED BANK
 .PHONY: bank-gds

@@ -120,3 +120,9 @@ global-route stage repairs on the routes' parasitics, and the slice's stage
 did not; it now does (``LLC_GRT_REPAIR``): slew and capacitance, setup
 within the same bound, and hold, each with legalization and an incremental
 reroute. Detailed routing was not started.
+
+The first run with that repair called ``repair_design`` after
+``global_route -start_incremental``; it had not left its first iteration
+after 35 minutes and was stopped, so it gave no figures. The repairs now
+run before the incremental reroute starts, in the order of the flow's own
+global-route stage.

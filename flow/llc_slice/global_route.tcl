@@ -50,16 +50,19 @@ if {$::env(LLC_GRT_REPAIR)} {
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  global_route -start_incremental
+  # The repairs run before the incremental reroute starts, as in the flow's
+  # own stage: with the reroute started first, repair_design had not left
+  # its first iteration after 35 minutes.
   repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  global_route -start_incremental
   if {$::env(LLC_SETUP_REPAIR_ARGS) ne "none"} {
     repair_timing -setup {*}$::env(LLC_SETUP_REPAIR_ARGS)
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  global_route -start_incremental
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   global_route -end_incremental -allow_congestion
 }

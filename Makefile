@@ -5,7 +5,6 @@ export FLOW_HOME
 include flow/orfs.mk
 
 BANK_RESULTS = build/llc_bank/results/asap7/llc_bank/base
-BANK_ECO_RESULTS = build/llc_bank/results/asap7/llc_bank/eco
 SLICE_RESULTS = build/llc_slice/results/asap7/llc_slice/base
 
 .PHONY: test ci-function ci-flow model bank-gpl slice-place slice-synth
@@ -76,7 +75,7 @@ model:
 # SCAN SHIFT SIMULATION
 .PHONY: scan-shift
 scan-shift:
-	scripts/scan_shift.sh $(BANK_ECO_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
+	scripts/scan_shift.sh $(BANK_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
 
 # FOUR-STATE RESET SIMULATION
 RESET_SIM_DIR ?= build/reset_sim
@@ -87,7 +86,7 @@ reset-sim:
 
 # TARGETS THAT SIGNOFF DOES NOT MEASURE
 # Both levels are read even when the first one misses.
-BANK_FINAL_ODB ?= $(BANK_ECO_RESULTS)/6_final.odb
+BANK_FINAL_ODB ?= $(BANK_RESULTS)/6_final.odb
 SLICE_FINAL_ODB ?= $(SLICE_RESULTS)/6_final.odb
 
 .PHONY: check-targets

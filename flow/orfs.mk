@@ -97,11 +97,13 @@ bank-eco-clean:
 	exit $$status
 
 # ROUTED BANK
+# The sign-off build takes the flow's routed bank. The ECO stage above stays
+# a stage of its own: its full reroute left five shorts at a tag macro's
+# pins, which fail LVS, and it takes another two hours and 39 GB.
 .PHONY: bank-gds
 bank-gds:
 	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-cts
 	$(BANK_FLOW) -j1 finish
-	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-eco
 	$(MAKE) -f $(PROJECT_DIR)/flow/orfs.mk bank-views \
-		BANK_VIEWS_ODB=$(BANK_ECO_DIR)/6_final.odb \
-		BANK_VIEWS_SPEF=$(BANK_ECO_DIR)/6_final.spef
+		BANK_VIEWS_ODB=$(BANK_RESULTS_DIR)/6_final.odb \
+		BANK_VIEWS_SPEF=$(BANK_RESULTS_DIR)/6_final.spef

@@ -337,12 +337,12 @@ def check_bank_chains(block, report):
 def main():
     parser = argparse.ArgumentParser(description="Targets of a routed level that signoff does not judge")
     parser.add_argument("--level", required=True, choices=("llc_bank", "llc_slice"))
-    parser.add_argument("--odb", help="default build/LEVEL/results/asap7/LEVEL/VARIANT/6_final.odb, the bank's from its ECO")
+    parser.add_argument("--odb", help="default build/LEVEL/results/asap7/LEVEL/base/6_final.odb")
     parser.add_argument("--config", help="default flow/LEVEL/config.mk")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_PERCENT)
     args = parser.parse_args()
     level = args.level
-    variant = "eco" if level == "llc_bank" else "base"
+    variant = "base"
     path = args.odb or os.path.join(PROJECT, "build", level, "results", "asap7", level, variant, "6_final.odb")
     config = args.config or os.path.join(PROJECT, "flow", level, "config.mk")
     for item in (path, config):

@@ -19,8 +19,8 @@ set mode [setting LLC_FLAT_MODE func]
 set out [setting LLC_FLAT_DIR build/flat_timing]
 set slice_netlist [need_file [setting LLC_FLAT_SLICE_NETLIST build/llc_slice/results/asap7/llc_slice/base/6_final.v]]
 set slice_spef [need_file [setting LLC_FLAT_SLICE_SPEF build/llc_slice/results/asap7/llc_slice/base/6_final.spef]]
-set bank_netlist [need_file [setting LLC_FLAT_BANK_NETLIST build/llc_bank/results/asap7/llc_bank/eco/6_final.v]]
-set bank_spef [need_file [setting LLC_FLAT_BANK_SPEF build/llc_bank/results/asap7/llc_bank/eco/6_final.spef]]
+set bank_netlist [need_file [setting LLC_FLAT_BANK_NETLIST build/llc_bank/results/asap7/llc_bank/base/6_final.v]]
+set bank_spef [need_file [setting LLC_FLAT_BANK_SPEF build/llc_bank/results/asap7/llc_bank/base/6_final.spef]]
 set sdc [need_file constraints/llc_slice_$mode.sdc]
 if {$corner ni {slow fast}} { error "flat timing: unknown corner $corner" }
 file mkdir $out

@@ -2,7 +2,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-bank_netlist=${1:-$root/build/llc_bank/results/asap7/llc_bank/eco/6_final.v}
+bank_netlist=${1:-$root/build/llc_bank/results/asap7/llc_bank/base/6_final.v}
 slice_netlist=${2:-$root/build/llc_slice/results/asap7/llc_slice/base/6_final.v}
 out=${SCAN_SHIFT_OUT:-$root/build/scan_shift}
 levels=${SCAN_SHIFT_LEVELS:-llc_bank llc_slice}

@@ -3,8 +3,8 @@ design = "designs/llc_bank.json"
 
 [files]
 synth = "build/llc_bank/results/asap7/llc_bank/base/1_2_yosys.v"
-odb = "build/llc_bank/results/asap7/llc_bank/eco/6_final.odb"
-gds = "build/llc_bank/results/asap7/llc_bank/eco/6_final.gds"
+odb = "build/llc_bank/results/asap7/llc_bank/base/6_final.odb"
+gds = "build/llc_bank/results/asap7/llc_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"

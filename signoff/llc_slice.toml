@@ -34,7 +34,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "llc_bank"
 lef = "build/llc_bank/abstract/llc_bank.lef"
-gds = "build/llc_bank/results/asap7/llc_bank/eco/6_final.gds"
+gds = "build/llc_bank/results/asap7/llc_bank/base/6_final.gds"
 lib = { slow = "build/llc_bank/abstract/llc_bank_slow.lib", fast = "build/llc_bank/abstract/llc_bank_fast.lib", typical = "build/llc_bank/abstract/llc_bank_typical.lib" }
 
 [[crossing]]

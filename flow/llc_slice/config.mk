@@ -8,7 +8,7 @@ export PLATFORM        = asap7
 export BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/llc_bank/abstract
 export ADDITIONAL_LEFS = $(BANK_ABSTRACT)/llc_bank.lef
 export ADDITIONAL_LIBS = $(BANK_ABSTRACT)/llc_bank_slow.lib
-export BANK_GDS ?= $(PROJECT_ROOT)/build/llc_bank/results/asap7/llc_bank/eco/6_final.gds
+export BANK_GDS ?= $(PROJECT_ROOT)/build/llc_bank/results/asap7/llc_bank/base/6_final.gds
 export ADDITIONAL_GDS = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 

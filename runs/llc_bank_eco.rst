@@ -179,6 +179,24 @@ minutes, on ``DRT-1231`` at ``u_set_state/set_ages[677]$_DFF_P_/SE``, a pin
 of the scan enable's net, which the ECO had not touched. The
 database with five violations stands.
 
+Whole sign-off run, cut off
+---------------------------
+
+``signoff run signoff/llc_bank.toml -j 8`` on ``eco/6_final``, the five
+violations in it, was cut off when its machine stopped, and its folder and
+log were lost with the build. Of the checks it had finished, lock, size,
+placement, structure, design, grid, crossings, parasitics, corners, equiv,
+bench, rtl, coverage, exceptions, constrained, sdc, gatesim, power, macros
+and ir passed; lvs failed on two shorts (``VSS`` to
+``u_tag_array/read_data[0]``, and a net to ``read_data[10]`` and
+``read_data[1]`` of the same macro) and drc on three of its four parts.
+Slack, clocks, electrical, routing, antenna and record had not reported.
+
+Since the ECO's GDS fails LVS, the sign-off build (``make signoff``) now
+takes the flow's routed bank, which passed DRC and LVS
+(*Bank fourth pass: clock gates off the request ports*), and the ECO stays
+a stage of its own (``make -f flow/orfs.mk bank-eco``).
+
 What was not run
 ----------------
 

@@ -38,7 +38,7 @@ REPORTS = $(WORK_HOME)/reports/asap7/llc_slice/base
 BANK_ABSTRACT ?= $(PROJECT_ROOT)/build/llc_bank/abstract
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: synth floorplan place grt clean report-placed picture
+.PHONY: synth floorplan place grt finish clean report-placed picture
 synth:
 	$(ORFS) synth
 
@@ -52,6 +52,17 @@ place:
 # reroute leaves, so the slice's global route is the project's own.
 grt: $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/llc_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+# Detailed routing and the final steps run as the flow's do- targets, which
+# check no dependencies. The flow's own targets start synthesis again
+# whenever the bank's views are newer than the slice's netlist, as they are
+# once the routed bank's views follow the slice's early stages.
+FINISH_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+finish:
+	test -f $(RESULTS)/5_1_grt.odb
+	for step in $(FINISH_STEPS); do $(ORFS) $$step || exit 1; done
 
 # Placed timing at the slow corner, congestion from a global route, and a
 # DEF for the picture.

@@ -67,7 +67,8 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/llc_slice/global_route_prepare.tcl
 
-# Repair on global-route parasitics in the slice's own global-route stage.
+# Repair before the global route, on placement parasitics, in the slice's own
+# global-route stage.
 export LLC_GRT_REPAIR ?= 1
 
 # DETAILED ROUTE

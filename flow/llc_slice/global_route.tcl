@@ -16,6 +16,39 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.05
 
+# REPAIR BEFORE ROUTING
+# The tree stage's hold repair put BUFx2 buffers at the request ports, and
+# some of them came to drive the long wire across a bank to the hub (65 fF,
+# 500 ps of slew, -460.8 ps at SS with global-route parasitics). Slew,
+# capacitance, setup (bounded as in the tree stage) and hold are repaired
+# here on placement parasitics, with the clock wires on M5 as in the tree
+# stage, before the global route. On global-route parasitics the repairs
+# reroute the changed nets at every move (a FastRoute run from
+# ensureWireParasitic, read in a stack of the stalled session): repair_design
+# had not left its first iteration after 25 and 35 minutes in two runs, and
+# repair_timing -setup not after 6 minutes in a third.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {$::env(LLC_GRT_REPAIR)} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_design -slew_margin 20 -cap_margin 20
+  if {$::env(LLC_SETUP_REPAIR_ARGS) ne "none"} {
+    repair_timing -setup {*}$::env(LLC_SETUP_REPAIR_ARGS)
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  check_placement
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # ROUTES OVER THE BANKS
 # The global router takes the top routing layer above a block that fills
 # the layer below as unreachable, since no via can leave it, and so gives
@@ -33,39 +66,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 \
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 10 -allow_congestion -verbose
-
-# REPAIR ON GLOBAL-ROUTE PARASITICS
-# The tree stage's hold repair put BUFx2 buffers at the request ports, and
-# some of them came to drive the long wire across a bank to the hub (65 fF,
-# 500 ps of slew, -460.8 ps at SS with global-route parasitics). As in the
-# flow's own global-route stage, slew, capacitance, setup (bounded) and
-# hold are repaired here on the routes' parasitics, each followed by
-# legalization and an incremental reroute of the changed nets.
-if {$::env(LLC_GRT_REPAIR)} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  report_tns
-  report_worst_slack -max
-  report_worst_slack -min
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  # The repairs run before the incremental reroute starts, as in the flow's
-  # own stage: with the reroute started first, repair_design had not left
-  # its first iteration after 35 minutes.
-  repair_design -slew_margin 20 -cap_margin 20
-  global_route -start_incremental
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  if {$::env(LLC_SETUP_REPAIR_ARGS) ne "none"} {
-    repair_timing -setup {*}$::env(LLC_SETUP_REPAIR_ARGS)
-  }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  global_route -start_incremental
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  global_route -end_incremental -allow_congestion
-}
 
 set guides 0
 set m8_guides 0

@@ -10,29 +10,30 @@ This is revision A0. The specification is in `doc/interface.rst` and
 
 ![The placed slice: eight banks in two rows facing the spine, the hub at mid-width in the spine, no cells in the channels between the banks, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_rows.png)
 
-**The design is not signed off.** The bank was built again on the current
-RTL (`95d53a1`) and routed to GDS with no violation left by the router
-(`build/llc_bank`, `runs/llc_bank_pass4.rst`): its tree stage ended at
+**The design is not signed off.** Both levels were built again from an
+empty build folder on the current RTL (`runs/llc_slice_routed.rst`). The
+bank repeated its earlier figures exactly and was routed to GDS with no
+violation left by the router (`build/llc_bank`): its tree stage ended at
 -28.1 ps setup and +7.3 ps hold in the flow's estimate, and global routing
-had no overflow. Its whole `signoff` run ended SIGNOFF FAIL with 24
-checks passing, DRC, LVS, IR and equivalence among them; slack (-209.7 ps
-setup at SS, -48.4 ps hold at FF), clocks (clock slew at TT) and
-electrical (55 pins over the slew limit) are open in `signoff/pending`,
-and record failed on figures from the earlier bank, since renewed in
-`runs/signoff.csv` by a recording run. Its picture is
-`runs/llc_bank_routed.png`. An ECO stage on the routed bank
-(`flow/llc_bank/eco.tcl`, `runs/llc_bank_eco.rst`) repairs hold, slew,
-clock-pin slew and setup on the routed database and then routes the bank
-anew; it reached GDS with five routing violations at one tag macro's pins
-(the flow's final report: -119.1 ps setup at SS), and the bank's sign-off
-files name its results.
-The top was built again with the hub registering the banks' credit, idle
-and ready outputs, and without rows beside the banks
-(`runs/llc_slice_registered_outputs.rst`): placed at -225.9 ps, its tree
-stage ended at -164.8 ps setup and +9.3 ps hold after repair, and its
-global route at -460.8 ps with 11 overflows (4,681 before), so it has no
-detailed route, no GDS and no whole `signoff` run yet. Neither level meets setup at SS. `make signoff`
-has not yet been run end to end, so its run time is not known. Every run that
+had no overflow. Its whole `signoff` run (`build/signoff/bank`) ended
+SIGNOFF OPEN with 25 checks passing, DRC, LVS, IR, equivalence and record
+among them; slack (-209.7 ps setup at SS, -48.4 ps hold at FF), clocks
+(clock slew at TT) and electrical (55 pins over the slew limit) are open
+in `signoff/pending`. Its picture is `runs/llc_bank_routed.png`. An ECO
+stage on the routed bank (`flow/llc_bank/eco.tcl`, `runs/llc_bank_eco.rst`)
+repairs hold, slew, clock-pin slew and setup on the routed database and
+then routes the bank anew; it reached GDS with five routing violations at
+one tag macro's pins (the flow's final report: -119.1 ps setup at SS), and
+since its GDS fails LVS the sign-off build takes the flow's routed bank.
+The top's tree stage ended at -220.4 ps setup and +9.4 ps hold after
+repair; its global-route stage now repairs on placement parasitics before
+routing, and its global route has no overflow and reads -321.4 ps setup
+and -53.9 ps hold (11 overflows and -460.8 ps before). Its detailed
+routing was started with that miss, so that the top reaches GDS and a
+whole `signoff` run; the results below name what it reached. Neither level
+meets setup at SS. `make signoff` has not been run end to end; its steps
+were run one by one in this build, and their times are in
+`runs/llc_slice_routed.rst`. Every run that
 decided something is in `runs/index.rst`.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
@@ -58,9 +59,9 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -28.1 ps after the tree (flow estimate); -209.7 ps routed, 1,009 endpoints | `signoff run` on build/llc_bank (`runs/llc_bank_pass4.rst`) |
-| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -225.9 ps placed; -164.8 ps after the tree; -460.8 ps at global route | build/llc_slice (`runs/llc_slice_registered_outputs.rst`) |
-| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top +9.3 ps after the tree, -73.8 ps at global route | same runs |
+| clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -28.1 ps after the tree (flow estimate); -209.7 ps routed, 1,009 endpoints | `signoff run` on build/llc_bank (`runs/llc_slice_routed.rst`, `runs/llc_bank_pass4.rst`) |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -220.4 ps after the tree; -202.9 ps before routing; -321.4 ps at global route | build/llc_slice (`runs/llc_slice_routed.rst`) |
+| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top +10.0 ps before routing, -53.9 ps at global route | same runs |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
@@ -73,7 +74,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | channels between partitions | <= 12 um | 10.0 um | same |
 | keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | same |
 | routing layers | M1-M6 bank, M1-M7 top | settings and databases as required | `scripts/check_floorplan.py` |
-| SLVT share | <= 32% per level | bank 19.2% routed, top 16.7% after the tree (build/llc_slice) | `scripts/check_targets.py`, tree stage log |
+| SLVT share | <= 32% per level | bank 19.2% routed, top 16.4% after the tree (build/llc_slice) | `scripts/check_targets.py`, tree stage log |
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, all shifted in the routed netlist (build/llc_bank); top 36 of at most 278 placed | `scripts/scan_shift.sh`, `scripts/check_targets.py`, `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |

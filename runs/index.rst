@@ -299,3 +299,23 @@ means the figure was not measured in that run.
      - 5
      - -
      - llc_bank_eco.rst
+   * - bank rebuilt from an empty build (build/llc_bank)
+     - 10e9003 (RTL of 95d53a1)
+     - GDS; whole sign-off run, 25 passed, slack, clocks and electrical open
+     - -28.1 (tree); -209.7 (sign-off, SS)
+     - -0.57 (tree); -54.2 (sign-off)
+     - +7.3 (tree); -48.4 at FF (sign-off)
+     - 0
+     - 0
+     - 12,744 cells, 15,987 macros
+     - llc_slice_routed.rst
+   * - slice routed (build/llc_slice)
+     - 10e9003 (hub registers the banks' outputs)
+     - GDS, no routing violation; whole sign-off run
+     - -220.4 after the tree; -202.9 before routing; -321.4 at global route; -476.9 routed (flow's final report)
+     - -167.1 after the tree; -395.9 at global route; -478.5 routed
+     - +9.4 after the tree; -53.9 at global route; -45.0 routed (flat timing, SS)
+     - 0
+     - 0
+     - -
+     - llc_slice_routed.rst

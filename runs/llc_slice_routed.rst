@@ -113,5 +113,76 @@ register tree crosses the die through four long-wire buffers
 The tree stage does not balance that branch; it is left open.
 
 Detailed routing was started with setup missed by 321.4 ps at the global
-route, against the rule of starting it with timing nearly met, so that the
-top reaches GDS and a whole sign-off run lists its failures.
+route, although the flow's practice is to start it only with timing nearly
+met, so that the top reaches GDS and a whole sign-off run lists its
+failures.
+
+Detailed routing and GDS
+------------------------
+
+``make -f flow/llc_slice/Makefile finish`` (8 threads): detailed routing
+took 2 h 14 min with a peak of 24.8 GB, and its violations after each of
+its eight iterations were::
+
+   44615  8574  5770  250  13  7  7  0
+
+The flow's final report read -476.9 ps setup and -478.5 ns TNS at SS. Its
+worst path is electrical: ``u_response_arbiter.rsp_data[150]`` in the hub
+drives, through a ``BUFx16f`` long-wire buffer, a 78.5 fF route to the
+output buffer at the north edge, which arrives with 1,548 ps of slew
+after 514 ps on the wire. Repair before routing had judged that net on
+placement parasitics. The flow's own IR estimate was 1.06% on VDD. The
+report's metrics step had not ended after 18 minutes and was stopped
+(test_mode selects the clock ahead of the port budgets' reference
+registers; the slice now sets ``SKIP_REPORT_METRICS = 1``), and the GDS
+was merged with the routed bank's (``6_final.gds``, picture
+``llc_slice_routed.png``, ``scripts/gds_picture.py``).
+
+The project's own checks
+------------------------
+
+- ``make scan-shift``: PASS on both routed netlists; the slice's 36
+  chains and the banks' 448 (484 traced, 10,037 scan flops, none off a
+  chain, 266 to 289 flops a chain).
+- ``scripts/check_targets.py --level llc_slice`` on ``6_final.odb``:
+  outline 2.499:1 (1,246.2 x 498.7 um), keep-out 25 x 25 um at 30.0% of
+  the width on M1 to M7, six channels of 9.98 to 10.01 um, pins on their
+  edges, SLVT 16.3% (12,513 of 76,551 cells), 36 chains of at most 289
+  flops: passed.
+- ``make flat-timing`` (both netlists with their SPEF; times are the
+  sessions' own):
+
+  ==========  =====================================  ===================
+  corner      func                                   shift
+  ==========  =====================================  ===================
+  SS          setup -479.4 ps (14,950 endpoints),    setup met,
+              hold -45.0 ps (173)                    hold -21.1 ps (5)
+  FF          setup -232.7 ps (220),                 setup met,
+              hold -64.5 ps (3,754)                  hold -40.5 ps (27)
+  ==========  =====================================  ===================
+
+  The target fails on setup at SS and hold at both corners; the four
+  sessions took 34.6 minutes on 4 threads.
+- ``make reset-sim``: RESET SIM PASS.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/llc_slice.toml -j 10`` on the routed top
+(``build/signoff/slice``):
+
+- passed: lock, size, structure, design, equiv, bench, coverage, grid,
+  placement, gatesim, macros, rtl, parasitics, corners, mutants, power.
+- slack (open): setup -479.4 ps at SS in func, from ``req_data[223]`` into
+  ``bus_data`` (4,725 of 26,714 endpoints); outputs -421.1 ps at
+  ``rsp_data[150]``; -337.9 ps at TT; hold -64.5 ps at FF in func
+  (657 endpoints), -72.6 ps in shift.
+- electrical (fail): 1,359 pins over 320 ps of slew at SS, worst
+  ``wire77511/A`` (1,679 ps) and ``output1760/A`` (1,613 ps), the long
+  routes between the hub and the edge buffers.
+- crossings (fail): bits 20 to 31 of each bank's ``rsp_header``, 96
+  outputs, read as asynchronous. The bank ties them low (zero by the
+  interface specification), so its timing view has no clock arc for them.
+  A ``static`` entry with that reason was added to the slice's sign-off
+  file after this run.
+

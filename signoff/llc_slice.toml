@@ -43,6 +43,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the slice reset is asynchronous at the port and synchronized on clk"
 
+[[crossing]]
+scheme = "static"
+from = ["u_bank_*.rsp_header"]
+to = ["u_response_arbiter.rsp_header"]
+reason = "bits 20 to 31 of a bank's response header are zero by the interface specification (Response header): the bank ties them low, so its timing view gives them no clock arc, and they never change"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -113,4 +113,8 @@ export LLC_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 150
 export LLC_SLVT_PERCENT = 32
 
 # REPORTS
-export SKIP_REPORT_METRICS ?= 0
+# test_mode selects the clock at the clock mux, ahead of the registers that
+# the port budgets name as their reference pins. The final report's metrics
+# on the routed slice had not ended after 18 minutes and were stopped; the
+# final figures come from sign-off and the flat timing run.
+export SKIP_REPORT_METRICS ?= 1

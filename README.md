@@ -8,7 +8,7 @@ eight copies of one hardened partition, `llc_bank`, with 104 SRAM macros.
 This is revision A0. The specification is in `doc/interface.rst` and
 `doc/plan.rst`.
 
-![The placed slice: eight banks in two rows facing the spine, the hub at mid-width in the spine, no cells in the channels between the banks, the keep-out in the spine at 30% of the width, port buffers in the strips at the north and south edges](runs/llc_slice_rows.png)
+![The routed slice's GDS: eight banks in two rows facing the spine, the hub in the spine, the keep-out in the spine at 30% of the width, the edge pins at the north and south](runs/llc_slice_routed.png)
 
 **The design is not signed off.** Both levels were built again from an
 empty build folder on the current RTL (`runs/llc_slice_routed.rst`). The
@@ -27,13 +27,22 @@ one tag macro's pins (the flow's final report: -119.1 ps setup at SS), and
 since its GDS fails LVS the sign-off build takes the flow's routed bank.
 The top's tree stage ended at -220.4 ps setup and +9.4 ps hold after
 repair; its global-route stage now repairs on placement parasitics before
-routing, and its global route has no overflow and reads -321.4 ps setup
-and -53.9 ps hold (11 overflows and -460.8 ps before). Its detailed
-routing was started with that miss, so that the top reaches GDS and a
-whole `signoff` run; the results below name what it reached. Neither level
-meets setup at SS. `make signoff` has not been run end to end; its steps
-were run one by one in this build, and their times are in
-`runs/llc_slice_routed.rst`. Every run that
+routing, and its global route had no overflow and read -321.4 ps setup
+(11 overflows and -460.8 ps before). Its detailed routing was started with
+that miss, so that the top reaches GDS and a whole `signoff` run: it ended
+with no routing violation, and the GDS holds the routed banks
+(`build/llc_slice`, `runs/llc_slice_routed.rst`). The top's whole
+`signoff` run (`build/signoff/slice`) passed 16 checks, bench, coverage,
+mutants, equivalence and gate-level simulation among them; slack (-479.4
+ps setup at SS, -64.5 ps hold at FF), electrical (1,359 pins over the slew
+limit, on the long routes between the hub and the edge buffers) and
+crossings (96 tied-low bank outputs without a clock arc) are open in
+`signoff/pending`, with the record naming the rest. The scan shift
+simulation passes on both routed netlists, the reset simulation passes,
+the target script passes at both levels, and flat timing misses setup at
+SS and hold at both corners. Neither level meets setup at SS. `make
+signoff` has not been run end to end; its steps were run one by one in
+this build, and their times are in `runs/llc_slice_routed.rst`. Every run that
 decided something is in `runs/index.rst`.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
@@ -60,8 +69,8 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | target | required | measured | run |
 |---|---|---|---|
 | clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -28.1 ps after the tree (flow estimate); -209.7 ps routed, 1,009 endpoints | `signoff run` on build/llc_bank (`runs/llc_slice_routed.rst`, `runs/llc_bank_pass4.rst`) |
-| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -220.4 ps after the tree; -202.9 ps before routing; -321.4 ps at global route | build/llc_slice (`runs/llc_slice_routed.rst`) |
-| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top +10.0 ps before routing, -53.9 ps at global route | same runs |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -220.4 ps after the tree; -321.4 ps at global route; -479.4 ps routed, 4,725 endpoints | `signoff run` on build/llc_slice (`runs/llc_slice_routed.rst`) |
+| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top -64.5 ps routed (FF); flat -64.5 ps (FF) | same runs; `make flat-timing` |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
@@ -70,12 +79,12 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | SRAM macros | 104 | 104 | both syntheses |
 | `ECC_LANES` | 4 to 8, nearest 27,000 cells | 4 | `runs/llc_bank_synth.rst` |
 | utilization in the partition | 52% | 52.0% routed | `scripts/check_targets.py` on build/llc_bank (`runs/llc_bank_pass4.rst`) |
-| outline | 2.5:1 | 2.499:1, banks of 295.5 x 182.5 um | `scripts/check_targets.py` on the placed top |
-| channels between partitions | <= 12 um | 10.0 um | same |
+| outline | 2.5:1 | 2.499:1 routed (1,246.2 x 498.7 um) | `scripts/check_targets.py` on the routed top |
+| channels between partitions | <= 12 um | 9.98 to 10.01 um routed | same |
 | keep-out | 25 x 25 um, mid-height, 30% of width, M1 to M7 | as required | same |
 | routing layers | M1-M6 bank, M1-M7 top | settings and databases as required | `scripts/check_floorplan.py` |
-| SLVT share | <= 32% per level | bank 19.2% routed, top 16.4% after the tree (build/llc_slice) | `scripts/check_targets.py`, tree stage log |
-| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, all shifted in the routed netlist (build/llc_bank); top 36 of at most 278 placed | `scripts/scan_shift.sh`, `scripts/check_targets.py`, `scripts/check_floorplan.py` |
+| SLVT share | <= 32% per level | bank 19.2% routed, top 16.3% routed | `scripts/check_targets.py` on both routed databases |
+| scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, top 36 of at most 289 and 448 bank chains through it; all shifted in the routed netlists | `make scan-shift`, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
 | static IR drop | 1.5% bank, 1.0% top | bank 1.13% (7.9 mV); top not routed | `signoff run` on build/llc_bank |
@@ -95,15 +104,18 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 - The top's worst paths were a loop from the banks' credits through the
   bus decision back into the banks, which missed two periods by about 390
   ps at placement; the hub now registers the banks' credit, idle and ready
-  outputs (`runs/llc_slice_registered_outputs.rst`). Its worst paths are
-  now the request ports into the bus registers, after a wire across a
-  bank, and `mem_ready` into the memory output's clock gates. At global
-  route, hold buffers that the tree stage put at the request ports drive
-  those wires (-460.8 ps); the slice's global-route stage now repairs on
-  the routes' parasitics, which has not yet been judged.
-- The channels and side margins beside the banks have no rows, and the
-  top's global route overflows at 11 places, against 4,681 when the placer
-  could fill the channel between the middle columns.
+  outputs (`runs/llc_slice_registered_outputs.rst`). Routed, its worst
+  paths are the request ports into the bus registers and the response
+  outputs, whose routes between the hub in the spine and the edge buffers
+  cross a bank: slew repair on placement parasitics before routing judged
+  them short, and routed they reach 1.7 ns of slew. Repair on the routes'
+  parasitics in the global-route stage stalled, because every move
+  reroutes the dirty nets (`runs/llc_slice_routed.rst`). The next step is
+  an ECO on the routed top with its extracted parasitics.
+- The top's reset distribution flops near the banks are clocked up to
+  480 ps after the mean register at FF, through long-wire buffers on
+  their branch of the register tree, and hold repair fills their inputs
+  with buffers (`runs/llc_slice_routed.rst`).
 - The bank's ECO routing leaves five violations at the pins of one tag
   macro, and the cleaning round that reroutes their nets stopped on
   `DRT-1231` at a pin of the scan enable's net (`runs/llc_bank_eco.rst`).

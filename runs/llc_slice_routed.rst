@@ -165,6 +165,30 @@ The project's own checks
   sessions took 34.6 minutes on 4 threads.
 - ``make reset-sim``: RESET SIM PASS.
 
+Times of the sign-off build's steps
+-----------------------------------
+
+``make signoff`` was not run end to end. Its steps ran one by one in this
+build, partly side by side, on this machine (15 cores):
+
+=========================================  ===========  =========
+step                                       threads      time
+=========================================  ===========  =========
+bank, synthesis to the tree stage          8            41 min
+bank, global and detailed routing, GDS     8            97 min
+bank views, three corners                  4            5 min
+bank, whole sign-off run                   8 jobs       36 min
+slice, synthesis to the tree stage         6            45 min
+slice, global route (third form)           6            30 min
+slice, detailed routing to GDS             8            2 h 53 min
+slice, whole sign-off run                  10 jobs      see below
+scan shift, reset simulation               1            13, 2 min
+flat timing, four sessions                 4            35 min
+=========================================  ===========  =========
+
+The slice's routing step includes the 18 minutes of the final report's
+metrics that were stopped.
+
 Whole sign-off run
 ------------------
 
@@ -185,4 +209,14 @@ Whole sign-off run
   interface specification), so its timing view has no clock arc for them.
   A ``static`` entry with that reason was added to the slice's sign-off
   file after this run.
+- clocks (fail): port registers' clock skew 253.8 ps at SS against 58.8
+  (506 of 2,661 port registers over), worst at the bank reset flop
+  ``u_reset_control.bank_rst_n[1]`` (1,143 ps against a mean of
+  889.5 ps), and clock slew at TT of 148.9 ps at the two bank reset
+  flops: the branch of the register tree described under *Global route*.
+- exceptions, constrained and sdc passed.
+- ir (fail): static drop 1.53% on VDD (10.7 mV, inside ``u_bank_1``) and
+  1.49% on VSS (inside ``u_bank_7``) against 1.0%, fed at the top's 121
+  pin shapes on M7. The bank alone drops 1.13%.
+- lvs passed.
 

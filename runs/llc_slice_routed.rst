@@ -208,7 +208,10 @@ Whole sign-off run
   outputs, read as asynchronous. The bank ties them low (zero by the
   interface specification), so its timing view has no clock arc for them.
   A ``static`` entry with that reason was added to the slice's sign-off
-  file after this run.
+  file after this run; ``signoff run signoff/llc_slice.toml --only
+  crossings`` (``build/signoff/slice_crossings``) then passed every
+  crossing item, the entry printed as listed with a reason and not
+  verified.
 - clocks (fail): port registers' clock skew 253.8 ps at SS against 58.8
   (506 of 2,661 port registers over), worst at the bank reset flop
   ``u_reset_control.bank_rst_n[1]`` (1,143 ps against a mean of

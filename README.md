@@ -35,9 +35,11 @@ with no routing violation, and the GDS holds the routed banks
 `signoff` run (`build/signoff/slice`) passed 16 checks, bench, coverage,
 mutants, equivalence and gate-level simulation among them; slack (-479.4
 ps setup at SS, -64.5 ps hold at FF), electrical (1,359 pins over the slew
-limit, on the long routes between the hub and the edge buffers) and
-crossings (96 tied-low bank outputs without a clock arc) are open in
-`signoff/pending`, with the record naming the rest. The scan shift
+limit, on the long routes between the hub and the edge buffers), clocks
+(the bank reset flops' branch of the tree) and IR (1.53% against 1.0%)
+are open in `signoff/pending`; crossings failed on 96 tied-low bank
+outputs without a clock arc, which a static entry now lists, and LVS
+passed. The scan shift
 simulation passes on both routed netlists, the reset simulation passes,
 the target script passes at both levels, and flat timing misses setup at
 SS and hold at both corners. Neither level meets setup at SS. `make

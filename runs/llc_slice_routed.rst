@@ -222,4 +222,7 @@ Whole sign-off run
   1.49% on VSS (inside ``u_bank_7``) against 1.0%, fed at the top's 121
   pin shapes on M7. The bank alone drops 1.13%.
 - lvs passed.
+- drc, routing and record had not reported after 82 minutes, when the
+  session that ran it ended; the whole run is therefore incomplete, and
+  the top's DRC is not known.
 

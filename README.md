@@ -32,8 +32,10 @@ routing, and its global route had no overflow and read -321.4 ps setup
 that miss, so that the top reaches GDS and a whole `signoff` run: it ended
 with no routing violation, and the GDS holds the routed banks
 (`build/llc_slice`, `runs/llc_slice_routed.rst`). The top's whole
-`signoff` run (`build/signoff/slice`) passed 16 checks, bench, coverage,
-mutants, equivalence and gate-level simulation among them; slack (-479.4
+`signoff` run (`build/signoff/slice`) passed 20 checks, LVS, bench,
+coverage, mutants, equivalence and gate-level simulation among them, and
+its drc, routing and record checks had not reported after 82 minutes,
+when the session's time ran out, so that run is incomplete; slack (-479.4
 ps setup at SS, -64.5 ps hold at FF), electrical (1,359 pins over the slew
 limit, on the long routes between the hub and the edge buffers), clocks
 (the bank reset flops' branch of the tree) and IR (1.53% against 1.0%)
@@ -89,8 +91,8 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, top 36 of at most 289 and 448 bank chains through it; all shifted in the routed netlists | `make scan-shift`, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
-| static IR drop | 1.5% bank, 1.0% top | bank 1.13% (7.9 mV); top not routed | `signoff run` on build/llc_bank |
-| DRC, LVS | clean | bank: no DRC violation, LVS passed; top not routed | `signoff run` on build/llc_bank |
+| static IR drop | 1.5% bank, 1.0% top | bank 1.13% (7.9 mV); top 1.53% on VDD, 1.49% on VSS | `signoff run` on build/llc_bank and build/llc_slice |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: LVS passed, DRC not reported (run incomplete) | same runs |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 
 ## Open findings

@@ -319,3 +319,13 @@ means the figure was not measured in that run.
      - 0
      - -
      - llc_slice_routed.rst
+   * - slice ECO on the routed top (build/llc_slice, variant eco_full)
+     - 10e9003
+     - repair and global route of the changed nets; detailed routing running
+     - -476.9 at the start (SPEF); -205.8 after repair (estimate)
+     - -478.5 at the start; -115.7 after repair (estimate)
+     - -93.5 at FF at the start; -50.8 at FF after repair (estimate)
+     - 202
+     - -
+     - -
+     - llc_slice_eco.rst

@@ -64,6 +64,51 @@ finish:
 	test -f $(RESULTS)/5_1_grt.odb
 	for step in $(FINISH_STEPS); do $(ORFS) $$step || exit 1; done
 
+# ECO ON THE ROUTED TOP
+# The ECO reads the base variant's routed top and writes the variant eco:
+# repair on the extracted parasitics (flow/llc_slice/eco.tcl), then
+# detailed routing in a session of its own (flow/llc_slice/eco_route.tcl),
+# then the flow's final report and GDS. A routing attempt that stops on a
+# pin without an access point (DRT-1231) is started again from 6_0_eco,
+# with that pin's cell's nets drawn anew, up to three attempts.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/llc_slice/$(ECO_VARIANT)
+ECO_LOGS = $(WORK_HOME)/logs/asap7/llc_slice/$(ECO_VARIANT)
+LLC_ECO_SETUP_MOVES ?= 300
+LLC_ECO_GLOBAL_ROUTE ?= full
+
+.PHONY: eco eco-repair eco-route eco-finish
+eco: eco-repair eco-route eco-finish
+
+eco-repair:
+	test -f $(RESULTS)/6_final.odb
+	test -f $(RESULTS)/6_final.spef
+	rm -f $(ECO_RESULTS)/6_0_eco.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS='slow fast typical' \
+		LLC_ECO_SETUP_MOVES=$(LLC_ECO_SETUP_MOVES) LLC_ECO_GLOBAL_ROUTE=$(LLC_ECO_GLOBAL_ROUTE) \
+		run RUN_SCRIPT=$(PROJECT_ROOT)/flow/llc_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_0_eco.odb
+
+eco-route:
+	test -f $(ECO_RESULTS)/6_0_eco.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/access_pins.txt
+	for attempt in 1 2 3; do \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) LLC_ECO_ACCESS_PINS=$(ECO_RESULTS)/access_pins.txt \
+			run RUN_SCRIPT=$(PROJECT_ROOT)/flow/llc_slice/eco_route.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt; \
+		test -f $(ECO_RESULTS)/6_1_fill.odb && break; \
+		grep -o 'Pin [^ ]* does not have access point' $(ECO_LOGS)/6_0_eco_route_$$attempt.log \
+			| cut -d' ' -f2 >> $(ECO_RESULTS)/access_pins.txt || exit 1; \
+	done
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	grep -q "routing violations left: 0$$" $(ECO_LOGS)/6_0_eco_route_*.log
+
+eco-finish:
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
 # Placed timing at the slow corner, congestion from a global route, and a
 # DEF for the picture.
 report-placed:

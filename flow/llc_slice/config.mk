@@ -28,6 +28,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/llc_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/llc_bank_fast.lib
+# The ECO on the routed top also loads the typical corner, where sign-off
+# judges clock slew.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/llc_bank_typical.lib
 
 # FLOORPLAN
 # The 2.5:1 outline follows from the bank's size, four columns wide. The

@@ -35,7 +35,11 @@ with no routing violation, and the GDS holds the routed banks
 `signoff` run (`build/signoff/slice`) passed 20 checks, LVS, bench,
 coverage, mutants, equivalence and gate-level simulation among them, and
 its drc, routing and record checks had not reported after 82 minutes,
-when the session's time ran out, so that run is incomplete; slack (-479.4
+when the session's time ran out, so that run is incomplete; drc and
+routing then passed in a run of their own on the same top
+(`signoff run --only drc,routing`, `build/signoff/slice_drc`: no
+violation judged on the 1,250 of 6,250 windows that the command drew, no
+open, short or router violation), and record has not been run; slack (-479.4
 ps setup at SS, -64.5 ps hold at FF), electrical (1,359 pins over the slew
 limit, on the long routes between the hub and the edge buffers), clocks
 (the bank reset flops' branch of the tree) and IR (1.53% against 1.0%)
@@ -92,7 +96,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
 | static IR drop | 1.5% bank, 1.0% top | bank 1.13% (7.9 mV); top 1.53% on VDD, 1.49% on VSS | `signoff run` on build/llc_bank and build/llc_slice |
-| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: LVS passed, DRC not reported (run incomplete) | same runs |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: LVS passed, no DRC violation on 1,250 of 6,250 windows | same runs; top's DRC `signoff run --only drc,routing` (`runs/llc_slice_eco.rst`) |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 
 ## Open findings

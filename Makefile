@@ -68,6 +68,24 @@ signoff:
 	date +"end %s" >> build/signoff_times.txt; \
 	exit $$status
 
+# ECO VARIANT OF THE TOP
+# The sign-off file with the top's routed database and GDS taken from the
+# ECO variant (flow/llc_slice/Makefile eco), written under build/, and the
+# command's checks that the ECO changes. Its pending rows do not apply,
+# since the copy bears another name, so an open item reads as failed.
+ECO_VARIANT ?= eco_full
+ECO_CHECKS ?= slack,electrical,clocks,routing,lvs
+ECO_JOBS ?= 8
+
+.PHONY: slice-eco-check
+slice-eco-check:
+	mkdir -p build
+	sed 's#llc_slice/base/6_final#llc_slice/$(ECO_VARIANT)/6_final#' signoff/llc_slice.toml \
+		> build/llc_slice_$(ECO_VARIANT).toml
+	grep -q '$(ECO_VARIANT)/6_final.odb' build/llc_slice_$(ECO_VARIANT).toml
+	signoff run build/llc_slice_$(ECO_VARIANT).toml --only $(ECO_CHECKS) -j $(ECO_JOBS) \
+		--out build/signoff/slice_$(ECO_VARIANT)
+
 # PROTOCOL MODELS (outside CI)
 model:
 	bash model/murphi/run.sh build/murphi

@@ -321,11 +321,11 @@ means the figure was not measured in that run.
      - llc_slice_routed.rst
    * - slice ECO on the routed top (build/llc_slice, variant eco_full)
      - 10e9003
-     - repair and global route of the changed nets; detailed routing running
+     - detailed routing, 273 violations left after nine iterations
      - -476.9 at the start (SPEF); -205.8 after repair (estimate)
      - -478.5 at the start; -115.7 after repair (estimate)
      - -93.5 at FF at the start; -50.8 at FF after repair (estimate)
      - 202
-     - -
+     - 273
      - -
      - llc_slice_eco.rst

@@ -104,9 +104,33 @@ Detailed routing
 ----------------
 
 ``make -f flow/llc_slice/Makefile eco-route ECO_VARIANT=eco_full``
-(8 threads) keeps the wires that the ECO left and draws the rest. Its
-first iteration follows the profile of the base variant's full detailed
-routing (2,225 violations at 10%, 36,188 at 20%, against 944 and 15,438
-there), so it is expected to take about as long (2 h 14 min there). It
-was still running when this record was written; the sign-off build still
-takes the base variant.
+(8 threads) keeps the wires that the ECO left and draws the rest. It took
+2 h 20 min (peak 24.9 GB), as long as the base variant's full detailed
+routing, and did not converge. Its violations after each of its nine
+iterations were::
+
+   124159  6265  3186  492  325  299  274  273  273
+
+against 44,615 to none in the base variant's routing. Of the 273 left, 137
+are shorts, 63 end-of-line keep-outs, 42 metal spacings, 15 end-of-line
+spacings, 13 cut spacings and 3 cut shorts, mostly on M2 to M4 and M6; the
+first of them lie together at about (617, 298.7) um, at the hub's north
+edge under the bank row, where the new buffers crowd the routes that cross
+into the hub. The target therefore fails (no ``routing violations left:
+0``), and ``6_1_fill.odb`` keeps the violations.
+
+What follows
+------------
+
+- The sign-off build still takes the base variant; the ECO's database is
+  not signed off, and its routing violations would fail routing and LVS.
+- ``make slice-eco-check`` runs the command's slack, electrical, clocks,
+  routing and LVS checks on the ECO variant, through a copy of the
+  slice's sign-off file written under build/. It had not been run on this
+  database when this record was written.
+- The repairs' size, 3,565 buffers and 31,614 nets drawn again, makes this
+  a second detailed routing rather than an ECO. The routes that cross a
+  bank between the edge pins and the hub are the cause to remove at the
+  floorplan: pins of the request and response ports at the hub's own
+  edges, or port registers at the edges, so that the crossing is one
+  register-to-register stage on M7.

@@ -118,8 +118,14 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
   cross a bank: slew repair on placement parasitics before routing judged
   them short, and routed they reach 1.7 ns of slew. Repair on the routes'
   parasitics in the global-route stage stalled, because every move
-  reroutes the dirty nets (`runs/llc_slice_routed.rst`). The next step is
-  an ECO on the routed top with its extracted parasitics.
+  reroutes the dirty nets (`runs/llc_slice_routed.rst`). An ECO on the
+  routed top with its extracted parasitics (`flow/llc_slice/eco.tcl`,
+  `runs/llc_slice_eco.rst`) took the estimate from -476.9 ps to -205.8 ps
+  and the slew misses from 1,359 to 36, with 3,565 buffers, but its
+  detailed routing redrew 31,614 nets and left 273 violations after nine
+  iterations, so the sign-off build keeps the base top. The crossings
+  are a floorplan cause: port pins or port registers at the hub's own
+  edges would remove them.
 - The top's reset distribution flops near the banks are clocked up to
   480 ps after the mean register at FF, through long-wire buffers on
   their branch of the register tree, and hold repair fills their inputs

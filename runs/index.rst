@@ -321,10 +321,10 @@ means the figure was not measured in that run.
      - llc_slice_routed.rst
    * - slice ECO on the routed top (build/llc_slice, variant eco_full)
      - 10e9003
-     - detailed routing, 273 violations left after nine iterations
-     - -476.9 at the start (SPEF); -205.8 after repair (estimate)
-     - -478.5 at the start; -115.7 after repair (estimate)
-     - -93.5 at FF at the start; -50.8 at FF after repair (estimate)
+     - GDS with 273 routing violations; sign-off slack and electrical on it
+     - -476.9 at the start (SPEF); -205.8 after repair (estimate); -745.8 routed (sign-off)
+     - -478.5 at the start; -115.7 after repair (estimate); -864.8 routed
+     - -93.5 at FF at the start; -50.8 at FF after repair (estimate); -97.5 at FF routed
      - 202
      - 273
      - -

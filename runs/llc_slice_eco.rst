@@ -124,10 +124,33 @@ What follows
 
 - The sign-off build still takes the base variant; the ECO's database is
   not signed off, and its routing violations would fail routing and LVS.
-- ``make slice-eco-check`` runs the command's slack, electrical, clocks,
-  routing and LVS checks on the ECO variant, through a copy of the
-  slice's sign-off file written under build/. It had not been run on this
-  database when this record was written.
+- ``make -f flow/llc_slice/Makefile eco-finish ECO_VARIANT=eco_full``
+  wrote the variant's final database, SPEF and GDS (16 minutes).
+  ``make slice-eco-check ECO_CHECKS=slack,electrical,clocks ECO_JOBS=14``
+  (``build/signoff/slice_eco_full``, 19 minutes for slack and electrical)
+  then judged the routed ECO against the base top's whole run:
+
+  ======================  =============================  =============================
+  figure                  base top                       ECO variant, routed
+  ======================  =============================  =============================
+  setup, SS, func         -479.4 ps, 4,725 endpoints     -745.8 ps, 5,343 endpoints,
+                                                         TNS -864.8 ns
+  outputs, SS             -421.1 ps                      -659.2 ps (627 endpoints)
+  setup, TT               -337.9 ps                      -453.4 ps
+  hold, FF, func          -64.5 ps, 657 endpoints        -97.5 ps, 930 endpoints
+  hold, FF, shift         -72.6 ps                       -100.7 ps
+  slew pins over 320 ps   1,359, worst 1.679 ns          2,419, worst 1.887 ns
+                                                         (``output1793/A``)
+  capacitance             none over                      5 pins, worst 101 fF
+  ======================  =============================  =============================
+
+  The routed ECO is worse on every figure: the estimate after repair
+  (-205.8 ps, 36 slew pins) held only for nets without a new wire, and the
+  redrawn routes between the edge buffers and the hub came out longer
+  than before, since the new buffers sit at the hub's edge under the
+  bank row, where the 273 violations also lie. The worst hold endpoints
+  are request-port registers (``req_data[203]`` into ``in_data[203]``).
+  Its clocks check had not reported when this record was written.
 - The repairs' size, 3,565 buffers and 31,614 nets drawn again, makes this
   a second detailed routing rather than an ECO. The routes that cross a
   bank between the edge pins and the hub are the cause to remove at the

@@ -123,7 +123,9 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
   `runs/llc_slice_eco.rst`) took the estimate from -476.9 ps to -205.8 ps
   and the slew misses from 1,359 to 36, with 3,565 buffers, but its
   detailed routing redrew 31,614 nets and left 273 violations after nine
-  iterations, so the sign-off build keeps the base top. The crossings
+  iterations, and routed it read worse in `signoff` (-745.8 ps setup at
+  SS, -97.5 ps hold at FF, 2,419 slew pins), so the sign-off build keeps
+  the base top. The crossings
   are a floorplan cause: port pins or port registers at the hub's own
   edges would remove them.
 - The top's reset distribution flops near the banks are clocked up to

@@ -115,6 +115,7 @@ slice, after         with the new tests        ``build/signoff/mut_slice``     2
 bank, before         as on ``main``            ``build/signoff/                26 of 30    16 of 20
                                                mut_bank_before``
 bank, after          with the new tests        ``build/signoff/mut_bank``      26 of 30    18 of 20
+bank, own bench      with ``llc_bank_tb``      ``build/h_bench/mutants``       26 of 30    19 of 20
 ===================  ========================  ==============================  ==========  ==========
 
 Caught by new tests
@@ -153,8 +154,8 @@ Survivors left
 
 For 3, 17, 9, 98 and 109 no port trace can differ under the stimulus that
 the ports allow. For 1, 32 and 16 only what the interface leaves open
-changes, and 107 is not seen at the slice ports (*Bank partition checks*
-below):
+changes. 107 is not seen at the slice ports, and the bank's own testbench
+now catches it (*Bank partition checks* below):
 
 * 3 (slice, ``llc_secded29_dec.sv:26``). The compare for entry bit 10 in
   one tag decoder sees syndrome bit 2 as 0, which changes the decode only
@@ -196,7 +197,9 @@ below):
 * 107 (bank, ``llc_bank_memory_queue.sv:219``). The bank's ``mem_valid``
   is inverted. The hub takes memory-side beats on ``mem_notice`` and
   ``mem_grant`` and reads neither ``mem_valid`` nor ``rsp_valid`` of a
-  bank, so only a check at the bank's own ports can see it.
+  bank, so the slice's testbench cannot see it. ``llc_bank_tb`` checks
+  both at the bank's pins, and its run ``seed=1`` fails on the mutant in
+  the third cycle of reset.
 
 signoff printed, at the bank (the notes cut short here)::
 
@@ -284,9 +287,110 @@ design check on them::
    FAIL  design       13 of 14 items passed, 128 s
          fail bench/inside: 8 places where the bench reaches inside the design: tb/llc_tb_partition.svh:18 dut.u_bank_0, ...
 
-so they were taken out again, and 107 stays a survivor. A bench of the
-bank at its own ports, as an extra bench of the bank's design, would reach
-it without looking inside the slice. It has not been written.
+so they were taken out again.
+
+The checks now stand in a testbench of the bank at its own ports,
+``tb/llc_bank_tb.sv``, whose ``dut`` is ``llc_bank`` itself. It is written
+from *Interface of the LLC slice*, Partition ports, and is listed in
+``signoff/llc_bank.toml`` as an ``[[extra_bench]]`` with the runs
+``+seed=1`` and ``+seed=2``. It needs no files beyond the bank's design
+files, which ``signoff`` puts ahead of it. The testbench plays the hub:
+
+* It sends a request or a FILL only to a free entry (4 request and 2 fill
+  entries), counting ``req_credit`` and ``req_fill_credit``.
+* It grants a response or a memory-side message no earlier than the cycle
+  after its notice, and the mask beat of a WRITE_PARTIAL in the cycle
+  after the first beat. Grants come at once, or at random in 60% (seed 1)
+  or 40% (seed 2) of the cycles in a phase of back-to-back traffic.
+* It answers every memory READ with a FILL that echoes the header.
+
+At the bank's pins it checks:
+
+* ``rsp_valid`` and ``mem_valid`` are 1 in the second cycle after a grant
+  and at no other time, and 0 after a reset edge.
+* ``mem_notice_pair`` comes only with ``mem_notice``, and the pair flag of
+  each notice matches the beats of the message that its grant takes.
+* No credit is returned while every entry of its kind is free, and every
+  entry is returned once the bank is quiet, with ``cfg_idle`` high.
+* ``cfg_ready`` is 0 after a reset edge and rises within 70 cycles after
+  ``rst_n`` does.
+* Responses match by id, with header and data. Memory-side messages match
+  in order, with the fields that the interface gives for each opcode (the
+  READ's epoch and poison bits are not compared).
+
+The stimulus covers READ misses and FILLs in both domains, READ hits,
+full and partial WRITE hits, two WRITE_PARTIAL misses, CFG_READ of
+counters before and after a reset, a guide change that cleans a set
+holding a dirty line (its WRITEBACK must come ahead of the READ), 24
+back-to-back hits and full writes, a reset as the first response of a
+burst is granted (seed 2) or one cycle later (seed 1), and a READ in the
+first cycle after ``cfg_ready`` rises. A run takes about 600 cycles and
+0.06 to 0.12 s in ``signoff``.
+
+``signoff``'s bench check runs only the bench of ``designs/llc_bank.json``.
+The extra bench is run by coverage and mutants, so coverage stands in for
+it on a copy of the tree with mutant 107 put in by hand (the register
+resets to 1 and loads ``~pop``):
+
+==================  ==============  ===============================  ==============================================
+check               tree            run folder                       result
+==================  ==============  ===============================  ==============================================
+lock, design,       working tree    ``build/h_bench/bench``          PASS, the slice's bench alone (14 of 14 items)
+bench
+coverage            working tree    ``build/h_bench/coverage``       PASS, 100% of lines and branches, both runs of
+                                                                     ``llc_bank_tb`` pass
+bench               copy with 107   ``build/h_bench/copy_bench``     PASS, the slice's bench alone
+coverage            copy with 107   ``build/h_bench/copy_coverage``  fails on ``llc_bank_tb`` run ``seed=1``
+mutants             working tree    ``build/h_bench/mutants``        PASS, 26 of 30 and 19 of 20, 107 caught
+slice: lock,        working tree    ``build/h_bench/slice``          PASS (15 of 15 bench items)
+design, bench
+==================  ==============  ===============================  ==============================================
+
+On the copy, coverage printed::
+
+   ERROR coverage     1 of 2 items passed, 270 s
+         error run: run seed=1 of llc_bank_tb does not pass: BENCH FAIL cycle 3: rsp_valid 0 mem_valid 1 after a reset edge; ...
+
+and the mutants check on the working tree::
+
+   PASS  mutants      2 of 2 items passed, 1093 s
+         note: all: set aside by rule, without proof, and redrawn: 4, 21, 24. ...
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: survivor 1 (all): rtl/bank/llc_bank_set_state.sv:56: ...
+         note: survivor 9 (all): rtl/bank/llc_bank_decode.sv:40: ...
+         note: survivor 17 (all): rtl/common/llc_secded64_dec.sv:26: ...
+         note: survivor 32 (all): rtl/bank/llc_bank_entries.sv:360: ...
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+         note: survivor 98 (control): rtl/bank/llc_bank_issue.sv:89: ...
+
+``mutants/mutants.csv`` gives 107 as caught by ``llc_bank_tb.seed=1``, and
+no other mutant names that testbench. The survivors are those of
+``build/signoff/mut_bank`` less 107. One control mutant (104) was proved
+equivalent and drawn again.
+
+We also built the testbench with Verilator outside ``signoff`` on three
+more changes of the RTL, each in its own copy:
+
+=========================================  ==========================================================
+change                                     result of both runs
+=========================================  ==========================================================
+``mem_valid`` loads ``~pop``, reset kept   fail in cycle 12: mem_valid 1 two cycles after mem_grant 0
+bank ``rsp_valid`` loads ``~grant``        fail in cycle 12: rsp_valid 1 two cycles after rsp_grant 0
+``mem_notice_pair`` loads ``notice_two``   pass
+without ``notice``
+=========================================  ==========================================================
+
+What was not checked:
+
+* An extra bench counts for coverage and mutants but not at a release, so
+  at a release 107 counts as a survivor again and the control figure is
+  18 of 20 (90%).
+* The pair flag check was not seen to catch anything. The slice's trial
+  checks caught the same change of ``mem_notice_pair`` in five runs, with
+  more traffic on the memory side.
+* The testbench holds ``cfg_inject`` and the scan inputs at 0, and does
+  not check ages and victims beyond the first free way of a set.
+* gatesim was not run, and no other draw (``--seed``) of mutants.
 
 Bench run time
 ~~~~~~~~~~~~~~

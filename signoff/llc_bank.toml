@@ -32,6 +32,11 @@ output_pct = [0.0, 65.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+[[extra_bench]]
+top = "llc_bank_tb"
+files = ["tb/llc_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

@@ -165,10 +165,10 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
   M8 in the router's range so that M7 keeps its tracks over the banks
   (`runs/llc_slice_route.rst`).
 - Mutants that survive are listed with their reasons in `runs/coverage.rst`
-  (*Mutant survivors*). Survivor 107 (the bank's `mem_valid`, which the
-  hub does not read) has no test: checks at the bank's pins caught it but
-  broke the command's rule that a bench stays outside `dut`, and a bench
-  of the bank at its own ports has not been written. The bench's
+  (*Mutant survivors*). Mutant 107 (the bank's `mem_valid`, which the
+  hub does not read) is caught only by the bank's own testbench
+  (`tb/llc_bank_tb.sv`), an extra bench that counts for coverage and
+  mutants but not at a release. The bench's
   eleven runs took 46 to 51 s in `signoff` with the flow running beside
   it, over the 40 s limit: over 97% of the time is the simulated RTL, most
   of it the clock gates' triggers, and the bench's own work is under 2%

@@ -116,6 +116,9 @@ export HOLD_SLACK_MARGIN = 10
 # past its bound of 200 (a bound of 100 passes stopped it with signal 6).
 export LLC_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 150
 export LLC_SLVT_PERCENT = 32
+# Registers whose clock comes over 40 ps after the mean get a branch of
+# their own in the tree hook.
+export LLC_REMOTE_CLOCK_PS = 40
 
 # REPORTS
 # test_mode selects the clock at the clock mux, ahead of the registers that

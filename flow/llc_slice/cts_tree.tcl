@@ -136,6 +136,8 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+source $::env(PROJECT_ROOT)/flow/llc_slice/cts_remote.tcl
+
 set hub_mean [mean_clock_arrival clk slow]
 puts [format "mean register clock arrival %.1f ps" $hub_mean]
 foreach pin $all_pins {

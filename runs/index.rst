@@ -359,3 +359,23 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_rebuild_head_gates.rst
+   * - slice, head gates, remote registers on branches of their own (build/llc_slice_x)
+     - 03f6bee, tree hook of 6366537
+     - tree stage
+     - -271.6
+     - -255.6
+     - +9.6
+     - -
+     - -
+     - -
+     - llc_slice_remote_registers.rst
+   * - slice, head gates, global route of the repaired top, two extra iterations, no resistance-aware assignment (build/llc_slice_t)
+     - 03f6bee
+     - global route (trial)
+     - -277.3 with ten iterations (global-route parasitics)
+     - -
+     - -45.2
+     - 15,428 with 5% of M7 taken; 2,310 with none; 0 with none and ten iterations
+     - -
+     - -
+     - llc_slice_edge_crossings.rst

@@ -17,11 +17,16 @@ source $::env(PROJECT_ROOT)/flow/llc_slice/global_route_prepare.tcl
 source $::env(FASTROUTE_TCL)
 
 # ROUTING CAPACITY
-# As in the bank, M2 and M3 keep 15% for reaching the cells' pins and the
-# upper layers 5%. The platform's 25% left 6,271 overflows in the hub,
-# nearly all on the horizontal layers, and this setting 52.
+# As in the bank, M2 and M3 keep 15% for reaching the cells' pins and M4 to
+# M6 5%. The platform's 25% left 6,271 overflows in the hub, nearly all on
+# the horizontal layers, and this setting 52. M7 keeps all of its tracks,
+# because the edge pins' crossings over the banks stand on every third M7
+# track, which is all that the router counts there: with 5% taken, the
+# crossings overflowed by one in most columns above the hub (15,428 in two
+# iterations, against 2,310 with none taken).
 set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.05
+set_global_routing_layer_adjustment M4-M6 0.05
+set_global_routing_layer_adjustment M7 0.0
 
 # REPAIR BEFORE ROUTING
 # The tree stage's hold repair put BUFx2 buffers at the request ports, and

@@ -62,13 +62,20 @@ passed 24 checks, drc, LVS, routing, IR, gatesim, mutants and record among
 them, left slack, clocks and electrical open, and failed design on trial
 bench checks inside `dut` that have since been taken out. The top's tree
 stage ended at -255.7 ps setup and +9.8 ps hold (-220.4 and +9.4 ps
-before), and its hold repair spent most of its 19 minutes on a bank reset
-flop at the head of a scan chain, clocked 261 ps late through long-wire
-buffers on its leaf net. The pre-route repair split 748 long wires with
-1,594 buffers and took the estimate to -232.5 ps; the global route itself
-had not ended. The top has not yet been
-routed again, so the figures above and in `signoff/pending` are those of
-the upper-layer top.
+before). Its hold repair's worst endpoint was a bank reset register at the
+head of a scan chain, clocked 261 ps late through long-wire buffers on its
+leaf net, and the tree hook now gives such remote registers a branch of
+their own: at the tree stage the latest port register came from +128.5 to
++37.2 ps of the mean, with none over the 58.8 ps limit, in the estimate
+(`runs/llc_slice_remote_registers.rst`, not yet routed). The pre-route
+repair split 748 long wires with 1,594 buffers and took the estimate to
+-232.5 ps. Its global route overflowed over the upper banks, where the
+north pins' crossings fill every third M7 track, which is all that the
+router counted there with 5% of M7 taken; with M7 kept whole a trial
+route of the same database ended with no overflow
+(`runs/llc_slice_edge_crossings.rst`). The top has not yet been routed
+again, so the figures above and in `signoff/pending` are those of the
+upper-layer top.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on

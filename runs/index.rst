@@ -379,3 +379,13 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_edge_crossings.rst
+   * - slice, head gates, global route with M7 kept whole (build/llc_slice, 5_1_grt_m7.odb, route half of the stage)
+     - 03f6bee, global route of 4a7abfa
+     - global route
+     - -100.3
+     - -84.6
+     - -10.0
+     - 0
+     - -
+     - -
+     - llc_slice_edge_crossings.rst

@@ -1,12 +1,12 @@
 Global route of the rebuilt top: M7 over the banks
 ===================================================
 
-The rebuilt top's global route (``runs/llc_rebuild_head_gates.rst``) did
-not end. Started again from its repaired database
+The rebuilt top's global route (``runs/llc_rebuild_head_gates.rst``) had
+not ended when its session stopped. Started again from its repaired database
 (``make -f flow/llc_slice/Makefile grt-route``, 8 threads), it reached its
 ninth extra iteration against overflow in 40 minutes and was still in the
 router's 3D maze route of that iteration (read in a stack of the running
-session) after 3 h 25 min in all, when it was stopped.
+session) 1 h 55 min in. It wrote its database after 3 h 19 min.
 
 Cause
 -----
@@ -51,6 +51,32 @@ iterations the copy ended with no overflow after its fifth, in 10.7
 minutes of routing, at -277.3 ps setup and -45.2 ps hold with global-route
 parasitics (no resistance-aware assignment, so the setup figure is not the
 stage's).
+
+The stage itself (``make -f flow/llc_slice/Makefile grt-route``, 8
+threads, resistance-aware assignment) then ran on the same repaired
+database, with M7 kept whole:
+
+=============================  ==================  ==================
+figure                         upper-layer route   this route
+=============================  ==================  ==================
+overflow                       0                   0
+global routing                 -                   64 min
+setup, SS                      -84.4 ps            -100.3 ps
+setup TNS, SS                  -21.7 ns            -84.6 ns
+hold                           -31.2 ps            -10.0 ps
+=============================  ==================  ==================
+
+The figures are the flow's estimate with global-route parasitics. The
+upper-layer route is the one of ``runs/llc_slice_upper_layers.rst``, on
+the RTL before the head register's gates. This database is kept as
+``5_1_grt_m7.odb`` in ``build/llc_slice`` and has not been routed in detail.
+
+The first run of the stage, with 5% of M7 taken, wrote ``5_1_grt.odb``
+six minutes before it was to be stopped as not converging, and the flow's
+detailed routing started on it from a chain of steps that had been left
+waiting. Its log was overwritten by the second run, so its final
+overflow was not read. That detailed route is recorded in
+``runs/llc_slice_rebuilt_route.rst``.
 
 What was not run
 ----------------

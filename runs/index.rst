@@ -389,3 +389,13 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_edge_crossings.rst
+   * - slice, head gates, remote registers on branches of their own, global route with M7 kept whole (build/llc_slice_x)
+     - 03f6bee, flow of 4a7abfa
+     - global route
+     - -96.6
+     - -69.8
+     - -10.2
+     - 0
+     - -
+     - -
+     - llc_slice_remote_registers.rst

@@ -84,6 +84,29 @@ against -185.4 ps in the rebuild) while it mended the other 3,226
 endpoints, so the branches did not shorten the repair. Its buffer count
 is set by those other endpoints.
 
+Global route
+------------
+
+The slice's global-route stage then ran on this tree (``make -f
+flow/llc_slice/Makefile grt``, 4 threads, with M7 kept whole as in
+``runs/llc_slice_edge_crossings.rst``). Its pre-route repair split the
+same 748 long wires with the same 1,594 buffers as on the rebuild's tree.
+Figures with global-route parasitics, against the rebuild's tree routed
+the same way:
+
+=============================  ==================  ==================
+figure                         rebuild's tree      with branches
+=============================  ==================  ==================
+overflow                       0                   0
+setup after pre-route repair   -232.5 ps           -233.8 ps
+setup, SS                      -100.3 ps           -96.6 ps
+setup TNS, SS                  -84.6 ns            -69.8 ns
+hold                           -10.0 ps            -10.2 ps
+=============================  ==================  ==================
+
+The database is ``5_1_grt.odb`` in ``build/llc_slice_x``, not yet routed
+in detail.
+
 What was not run
 ----------------
 

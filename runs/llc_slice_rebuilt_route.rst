@@ -1,0 +1,20 @@
+Detailed route of the rebuilt top
+=================================
+
+The flow's detailed routing (``make -f flow/llc_slice/Makefile finish``,
+12 threads) started on the rebuilt top's first global route, the one with
+5% of M7 taken (``runs/llc_slice_edge_crossings.rst``), whose final
+overflow was not read. That database is kept as ``5_1_grt_first.odb`` in
+``build/llc_slice``. The rule for this project is to start detailed
+routing only with no overflow, and this run did not check it.
+
+=================  =========  ============  ==========
+iteration          elapsed    violations    memory
+=================  =========  ============  ==========
+0                  75 min     47,775        21.7 GB
+=================  =========  ============  ==========
+
+The upper-layer top's routing had 47,307 violations after its first
+iteration and took 2 h 4 min for all eight at 8 threads
+(``runs/llc_slice_upper_layers.rst``). This one shared the machine with
+two global routes for its first hour.

@@ -163,7 +163,14 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 - The top's reset distribution flops near the banks are clocked up to
   480 ps after the mean register at FF, through long-wire buffers on
   their branch of the register tree, and hold repair fills their inputs
-  with buffers (`runs/llc_slice_routed.rst`).
+  with buffers (`runs/llc_slice_routed.rst`). The tree hook now gives
+  every register over 40 ps late a branch of its own
+  (`runs/llc_slice_remote_registers.rst`), which has not been routed.
+- The north pins stand on every third M7 track, which is the whole
+  capacity that the global router counts over a bank, so that any
+  crossing not straight above its pin overflows. With M7 kept whole the
+  route ends with no overflow, but the edge has no spare room
+  (`runs/llc_slice_edge_crossings.rst`).
 - The bank's ECO routing leaves five violations at the pins of one tag
   macro, and the cleaning round that reroutes their nets stopped on
   `DRT-1231` at a pin of the scan enable's net (`runs/llc_bank_eco.rst`).

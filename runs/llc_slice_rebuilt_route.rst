@@ -12,9 +12,13 @@ routing only with no overflow, and this run did not check it.
 iteration          elapsed    violations    memory
 =================  =========  ============  ==========
 0                  75 min     47,775        21.7 GB
+1                  77 min     9,859         21.1 GB
 =================  =========  ============  ==========
 
-The upper-layer top's routing had 47,307 violations after its first
-iteration and took 2 h 4 min for all eight at 8 threads
+The upper-layer top's routing had 47,307 and 10,314 violations after its
+first two iterations and took 2 h 4 min for all eight at 8 threads
 (``runs/llc_slice_upper_layers.rst``). This one shared the machine with
 two global routes for its first hour.
+
+The run was still in its third iteration when this record was written,
+so there are no routed figures or sign-off run for this top yet.

@@ -13,6 +13,8 @@ iteration          elapsed    violations    memory
 =================  =========  ============  ==========
 0                  75 min     47,775        21.7 GB
 1                  77 min     9,859         21.1 GB
+2                  43 min     7,322         -
+3 to 5             26 min     373, 33, 20   22.1 GB
 =================  =========  ============  ==========
 
 The upper-layer top's routing had 47,307 and 10,314 violations after its
@@ -20,5 +22,6 @@ first two iterations and took 2 h 4 min for all eight at 8 threads
 (``runs/llc_slice_upper_layers.rst``). This one shared the machine with
 two global routes for its first hour.
 
-The run was still in its third iteration when this record was written,
-so there are no routed figures or sign-off run for this top yet.
+The run was in its seventh iteration, of at most 20, at 20 violations
+when this record was written, so there are no routed figures, final
+report or sign-off run for this top yet.

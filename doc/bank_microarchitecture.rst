@@ -80,10 +80,11 @@ The request bus reaches the entries without a register, as the interface
 specifies, and the bank's share of the cycle behind the pins is about 377 ps
 at SS. The entries therefore keep the bus to shallow logic:
 
-* The free entry is the lowest one whose valid bit is clear, decoded from
-  the registered valid bits. An entry loads when ``req_valid``, the request
-  class of the opcode and its free bit are all set, which is one AND behind
-  the bus and feeds the clock-gate enables directly.
+* A free entry loads the bus in every cycle, through gates of eight flops
+  each that its registered valid bit opens, so no bus signal reaches a gate
+  enable. The entry allocated is the lowest one whose valid bit is clear,
+  and the cycle that allocates it, with ``req_valid`` set and an opcode of
+  the entry's class, sets its valid bit and so keeps the request.
 * The opcode classes are taken from single bits of the encoding. The
   request class (READ, WRITE, CFG_READ) is ``~(op[1] | op[2] & op[0])``.
 * Each line byte takes the merge line when its entry is being merged and
@@ -339,10 +340,11 @@ mux on every bit, and wide queues with multi-way read muxes cost about five
 cells per stored bit. We hold wide storage by clock gating through
 ``llc_clock_gate`` and read it through AND-OR selects:
 
-* Every byte of a request entry's line has its own gate. It loads on
-  arrival, or on a merge when its byte enable is clear, so the merge needs no
-  hold mux. Its 2:1 data select is driven by the merge. The header fields and byte enables of an entry share one gate,
-  and each fill entry has one gate.
+* Every byte of a request entry's line has its own gate. It loads while
+  the entry is free, or on a merge when its byte enable is clear, so the
+  merge needs no hold mux. Its 2:1 data select is driven by the merge. The
+  header fields and byte enables of a request entry, and every fill entry,
+  load through ``llc_gated_register`` while the entry is free.
 * The L2 line, for the data array and the memory-side slots, and the FILL
   line taken into L3 are selected inside ``llc_bank_entries``, next to the
   line flops, so the AND-OR takes their inverted outputs directly.

@@ -20,7 +20,7 @@ port                    dir  width  function
 ======================  ===  =====  ==============================================
 ``clk``                 in   1      core clock, 850 MHz
 ``scan_clk``            in   1      scan shift clock, 100 MHz, used when ``test_mode`` is 1
-``rst_n``               in   1      asynchronous reset, low active
+``rst_n``               in   1      reset, low active
 ``test_mode``           in   1      selects ``scan_clk`` and scan access
 ``scan_en``             in   1      shift enable for every chain
 ``scan_in``             in   36     one bit per chain of the top level
@@ -66,8 +66,9 @@ bits       field                   use
 [63]       (zero)
 =========  ======================  ===========================================
 
-Opcodes 5 to 7 are reserved. A request with a reserved opcode returns its
-credit and gets no response.
+A field that the table gives only for other opcodes is ignored. Opcodes 5
+to 7 are reserved. A request with a reserved opcode returns its credit and
+gets no response.
 
 A CFG_WRITE selects its register by address bits [7:4] of the header (the
 low bits of the line address field) and takes its value from ``req_data``:
@@ -80,7 +81,9 @@ select   register            reset  value in ``req_data``
 1        error injection     0      [10:0], fields below
 =======  ==================  =====  =========================================
 
-Other select values are reserved and are acknowledged without effect.
+Other select values are reserved and are acknowledged without effect. Bits
+of ``req_data`` above [7:0] for a guide and above [9:0] for the error
+injection register are ignored.
 
 Response header
 ---------------
@@ -95,8 +98,8 @@ bits       field           use
 [31:20]    (zero)
 =========  ==============  ================================================
 
-``rsp_data`` carries the line for DATA, the counter value in [7:0] for
-CFG_DATA, and zero for ACK.
+``rsp_data`` carries the line for DATA and zero for ACK. A CFG_DATA carries
+the counter value in [7:0] and zero above, with both flags clear.
 
 Memory-side header
 ------------------
@@ -114,6 +117,9 @@ bits       field           use
 [62]       poison          WRITEBACK: the line holds an uncorrectable word
 [63]       (zero)
 =========  ==============  ================================================
+
+A field that the table gives only for other messages is zero, and so is the
+way of a READ with ``reserved`` = 0.
 
 A WRITE_PARTIAL takes two beats, sent back to back in transfer order. The
 first carries the header and the data, the second the 64-bit byte mask in
@@ -146,11 +152,15 @@ offered, unchanged, until it moves.
 Reset
 -----
 
-The slice resets as a whole from ``rst_n``. A reset voids every transaction
-in flight, including those accepted in the three cycles before ``req_active``
-falls. ``req_active`` and ``mem_active`` fall within three ``clk`` cycles
-after ``rst_n`` goes low and stay low while ``rst_n`` is low and for the 70
-cycles after it rises, in which the banks clear their tags and counters.
+The slice resets as a whole from ``rst_n``, which is sampled on the selected
+clock (``clk``, or ``scan_clk`` in shift mode). That clock must run while
+``rst_n`` is low, and ``rst_n`` must stay low across at least two of its
+rising edges. A low pulse that spans no rising edge is ignored. A reset
+voids every transaction in flight, including those accepted in the three
+cycles before ``req_active`` falls. ``req_active`` and ``mem_active`` fall
+within three ``clk`` cycles after ``rst_n`` goes low and stay low while
+``rst_n`` is low and for the 70 cycles after it rises, in which the banks
+clear their tags and counters.
 
 While ``req_active`` is low no request, fill or response credit is accepted,
 the slice sends no response and no credit, and the neighbours drop their
@@ -217,7 +227,8 @@ CFG_WRITE
 
 CFG_READ
   Returns CFG_DATA with the write counter of the addressed bank, set and
-  way in [7:0].
+  way in [7:0]. A CFG_READ is not a lookup. It ages no way, cleans no set
+  and meets no tag error.
 
 The requester keeps at most one request outstanding per line and domain, so
 two requests never meet on one line of one domain. Requests to different
@@ -241,7 +252,8 @@ A lookup ages at most one way. In revision A0 that is the domain-qualified
 hit if there is one, else the way that matches the other domain's tag. In
 revision B0 it is the domain-qualified hit alone. An install (by FILL or by a
 full WRITE miss) ages the installed way instead. A READ miss that only
-reserves a way does not age it.
+reserves a way does not age it, and a FILL that installs nothing ages no
+way.
 
 The victim for domain d is chosen among d's guided ways that are not pending:
 the lowest-numbered invalid way, or, if all are valid, the way with the
@@ -257,7 +269,7 @@ first cleans the set: every valid line whose way is not in the guide of the
 line's domain is invalidated, and written back if dirty, in order of way
 number. The flag is then set and the request is looked up on the cleaned
 set. Pending ways are left as they are, since their FILL clears them. A FILL
-or CFG_READ does not clean a set.
+does not clean a set.
 
 Write counters
 --------------
@@ -286,11 +298,14 @@ bits     field           use
 [10]     (zero)
 =======  ==============  =================================================
 
-The register arms the bank when it is written with a data or tag bit set.
-The bank disarms itself after it has stored the fault, and the register
-keeps its value. A data fault lands in the stored copy of the next line
-written into the data array of that bank, and a tag fault in the entry of
-the way written by the next tag write there.
+With both bits of a pair set, the double fault is stored. The register arms
+the bank when it is written with a data or tag bit set, and a write that
+arms a bank replaces any fault that bank still holds. The bank disarms
+itself after it has stored the fault, and the register keeps its value. A
+data fault lands in the stored copy of the next line written into the data
+array of that bank, and a tag fault in the entry of the way written by the
+next tag write there. A full WRITE hit on a line that is already dirty
+writes no tag entry.
 
 A data word with one error is corrected in the response and flagged
 ``corrected``. A word with two errors is returned as stored and flagged
@@ -298,11 +313,12 @@ A data word with one error is corrected in the response and flagged
 ``poison`` = 1.
 
 A tag entry with one error is corrected, the corrected row is written back,
-and the request is looked up again. A tag entry with two errors is
-invalidated, the row is written back, and the request or FILL that met it
-is looked up again. Its response is flagged ``uncorrectable``, the DATA of
-a FILL included, and a READ that then misses carries the flag to the DATA
-that its FILL returns. A dirty line lost in this way is not written back.
+and the request is looked up again. The error sets no flag. A tag entry
+with two errors is invalidated, the row is written back, and the request or
+FILL that met it is looked up again. Its response is flagged
+``uncorrectable``, the DATA of a FILL included, and a READ that then misses
+carries the flag to the DATA that its FILL returns. A dirty line lost in
+this way is not written back.
 
 A partial WRITE hit and a full WRITE miss with a dirty victim store their
 line some cycles after their lookup and keep the way pending in between. A

@@ -230,15 +230,16 @@ The tree builder hangs a clock gate on the root tree and balances its
 gated branch against the free-running registers, so a gate over hundreds
 of flops is clocked one deep branch (about 220 ps in the bank) ahead of
 them, and the free registers are delayed to match the deepest branch.
-Registers whose enable comes from a bank or slice port (the bank's request
-headers and fill entries, the top's request FIFO, fill buffer and
-memory-side entries) therefore load through gates of at most eight flops
-each (``llc_gated_register``), as the request line bytes always did. Such a
-gate drives its flops directly and is clocked about one cell delay ahead of
-them.
+Registers whose enable comes from a bank or slice port (the top's request
+FIFO, fill buffer and memory-side entries) therefore load through gates of
+at most eight flops each (``llc_gated_register``), as the request line
+bytes always did. The bank's request headers and fill entries load the
+same way while free, on gates that their registered valid bits open. Such
+a gate drives its flops directly and is clocked about one cell delay ahead
+of them.
 
-``rst_n`` is asynchronous at the slice port, synchronized on the muxed
-clock and sent to the banks through a short register pipeline as a
+``rst_n`` has no asynchronous path. It is sampled by a synchronizer on the
+muxed clock and sent to the banks through a short register pipeline as a
 synchronous reset. ASAP7 scan flops have no asynchronous reset, so every
 register uses a synchronous one.
 

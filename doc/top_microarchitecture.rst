@@ -125,9 +125,10 @@ returned when its transfer leaves the input register for the bus, is
 dropped, or leaves its buffer. Two credits of one class can free in the
 same cycle, so returns wait in a small count and leave one per cycle. The
 count starts at four, which sends the initial credits in the four cycles
-after ``req_active`` rises. A credit leaves on the edge after its entry
-frees, so the requester can reuse it three cycles after it sent the
-transfer.
+after ``req_active`` rises. For a transfer that goes straight to the bus,
+``req_credit`` or ``req_fill_credit`` is high from edge 2 (edge 1 samples
+``req_valid``, as for a hit), unless earlier returns are still waiting in
+the count.
 
 One bus carries one transfer per cycle to all banks, with a valid for each
 bank. Its source is the input register, the fill buffer or the request
@@ -280,13 +281,13 @@ same cycle, so single beats can flow at one per cycle:
 * a WRITE_PARTIAL needs fewer than three, or fewer than four and a beat
   moving now.
 
-At full rate a WRITE_PARTIAL therefore costs one idle cycle. ``mem_ready``
-reaches only hub registers in its cycle: the output FIFO's pointers, count
-and head register, and the grant registers and notice queues through the
-space check above. Every one of them has its next value formed for
-``mem_ready`` high and low, and ``mem_ready`` selects at the register
-through a kept 2:1 select (``llc_late_select``), so that synthesis cannot
-fold it back into the logic ahead.
+At full rate a WRITE_PARTIAL therefore costs at most one idle cycle.
+``mem_ready`` reaches only hub registers in its cycle: the output FIFO's
+pointers, count and head register, and the grant registers and notice
+queues through the space check above. Every one of them has its next
+value formed for ``mem_ready`` high and low, and ``mem_ready`` selects at
+the register through a kept 2:1 select (``llc_late_select``), so that
+synthesis cannot fold it back into the logic ahead.
 
 ``mem_valid``, ``mem_header`` and ``mem_data`` come from registers. The
 head register always equals the entry at the read pointer, or the beat
@@ -328,10 +329,10 @@ The hub relies on the following behaviour of every bank:
 Scan
 ----
 
-The top's 36 chains and the banks' 32 chains each are stitched by the flow.
-In the RTL the banks' chain inputs are tied low, their outputs are left
-open and ``scan_out`` is tied low, all in the scan section of
-``llc_slice``, which is the one place where the chains are joined.
+The top's 36 chains and the banks' 56 chains each are stitched by the flow.
+``llc_slice`` wires every bank chain to its bits of ``scan_bank_in`` and
+``scan_bank_out``, and ties ``scan_out`` low until the top's chains are
+stitched.
 
 Decisions
 ---------

@@ -73,6 +73,7 @@ signoff:
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) rtl-traces || status=1; \
 	date +"end %s" >> build/signoff_times.txt; \
 	exit $$status
 
@@ -97,6 +98,15 @@ slice-eco-check:
 # PROTOCOL MODELS (outside CI)
 model:
 	bash model/murphi/run.sh build/murphi
+
+# PORT TRACES
+# Every bench run on the current RTL against the first passing RTL with the
+# functional fixes since then. A difference in any cycle fails.
+RTL_TRACES_DIR ?= build/trace
+
+.PHONY: rtl-traces
+rtl-traces:
+	scripts/compare_rtl_traces.sh "" $(RTL_TRACES_DIR)
 
 # SCAN SHIFT SIMULATION
 .PHONY: scan-shift

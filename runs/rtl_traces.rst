@@ -8,6 +8,10 @@ in every cycle of every run. ``scripts/compare_rtl_traces.sh`` builds the
 bench twice with Verilator, once on the reference's ``rtl/`` and once on the
 working tree, both with the current testbench, writes every port of
 ``llc_slice`` on each falling edge of ``clk`` and compares the two files.
+Without an argument (``make rtl-traces``, which ``make signoff`` runs) the
+reference is ``f93e2f7`` with the functional fixes made since then applied
+as a patch (``scripts/trace/reference_fixes.patch``, the M-1 fix's RTL
+diff), so that only restructuring is judged.
 
 Changes checked so far:
 
@@ -80,8 +84,9 @@ Registered bank outputs
 
 The hub's registers on the banks' credit, idle and ready outputs (*Slice
 on registered bank outputs*) change the cycle in which a returned credit,
-a drained bank or a late ready is seen, so they are a change of timing at
-the ports, not a restructuring. Compared with the commit before them,
+a drained bank or a late ready is seen. They are a restructuring for
+timing, so the traces had to stay identical, and they do not. Compared
+with the commit before them,
 ``scripts/compare_rtl_traces.sh 1980bd1``::
 
    FAIL +test=directed: ports differ first in cycle 1165
@@ -123,3 +128,31 @@ with the change in the tree::
    PASS +test=latency: 525 cycles identical
    PASS +test=stream: 6854 cycles identical
    PASS +test=counters: 867 cycles identical
+
+First passing RTL with the functional fix
+-----------------------------------------
+
+The comparison against the first passing RTL had not been run since the
+M-1 fix. With that fix applied to ``f93e2f7`` as a patch, ``make
+rtl-traces`` on ``52de244`` (the RTL of ``03f6bee``) gave::
+
+   reference: f93e2f74e87a53b9ada903d6fb48d8b1a48dde6a with scripts/trace/reference_fixes.patch
+   FAIL +test=directed: ports differ first in cycle 1165
+   FAIL +test=errors: ports differ first in cycle 564
+   FAIL +test=sweep: ports differ first in cycle 11912
+   FAIL +test=random +seed=1: ports differ first in cycle 146
+   FAIL +test=random +seed=2: ports differ first in cycle 404
+   FAIL +test=backpressure: ports differ first in cycle 96
+   FAIL +test=reset: ports differ first in cycle 130
+   PASS +test=workload: 4989 cycles identical
+   PASS +test=latency: 525 cycles identical
+   FAIL +test=stream: ports differ first in cycle 96
+   FAIL +test=counters: ports differ first in cycle 96
+   rc 1
+
+These are the cycles of *Registered bank outputs* above, run for run. The
+target is missed: the hub's registers on the banks' credit, idle and ready
+outputs are a restructuring for timing, and they move the cycle in which a
+returned credit, a drained bank or a late ready is seen at the ports. The
+miss stands in ``signoff/pending`` under ``rtl_traces``.
+

@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
-# Usage: scripts/compare_rtl_traces.sh [REFERENCE] [BUILD]
+# Usage: scripts/compare_rtl_traces.sh [REFERENCE] [BUILD]  (REFERENCE may be "")
+# Without REFERENCE, the reference is the first passing RTL
+# (scripts/trace/reference) with the functional fixes since then applied
+# (scripts/trace/reference_fixes.patch), so that only restructuring is
+# judged. A REFERENCE given by hand is taken as it is.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-reference=${1:-$(cat scripts/trace/reference)}
+first_pass=$(cat scripts/trace/reference)
+reference=${1:-$first_pass}
 build=${2:-build/trace}
 runs=$(python3 -c 'import json; print("\n".join(json.load(open("designs/llc_slice.json"))["bench"]["plusargs"]))')
 [ -n "$runs" ] || { echo "FAIL no runs in designs/llc_slice.json"; exit 1; }
@@ -12,6 +17,13 @@ rm -rf "$build"
 mkdir -p "$build/reference" "$build/current"
 # Both sides run the current testbench, so that the comparison covers it all.
 git archive "$reference" rtl | tar -x -C "$build/reference"
+if [ -z "${1:-}" ]; then
+  patch -s -p1 -d "$build/reference" < scripts/trace/reference_fixes.patch \
+    || { echo "FAIL the functional fixes do not apply to $reference"; exit 1; }
+  echo "reference: $reference with scripts/trace/reference_fixes.patch"
+else
+  echo "reference: $reference"
+fi
 cp -r rtl "$build/current/"
 cp -r tb "$build/reference/"
 cp -r tb "$build/current/"

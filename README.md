@@ -42,7 +42,7 @@ earlier routed top (-479.4 ps, no router violation) had a whole `signoff`
 run (`build/signoff/slice`, `runs/llc_slice_routed.rst`) that passed 20
 checks, LVS, bench, coverage, mutants, equivalence and gate-level
 simulation among them, with drc and routing passing in a run of their own
-(`runs/llc_slice_eco.rst`), IR at 1.53% against 1.0%, and record not run.
+(`runs/llc_slice_eco.rst`), IR at 1.53% against the top's 1.0% share, and record not run.
 No whole `signoff` run has been made on the current top. Slack, clocks,
 electrical, LVS, routing and IR are open in `signoff/pending`. The scan shift
 simulation passes on both routed netlists, the reset simulation passes,
@@ -85,13 +85,17 @@ bus in every cycle while free, so that no bank port reaches a gate's
 enable, because the tree stage missed setup on the bank's
 request-entry gate enables by 600.8 ps (`runs/llc_bank_pass3.rst`) and the
 top's deep gated entries cost about 16,000 hold buffers
-(`runs/llc_slice_route.rst`); the port traces of all eleven bench runs are
-identical to the frozen RTL's (`runs/rtl_traces.rst`). The hub then came to register the banks' credit, idle and
-ready outputs before it uses them, because the slice's placement missed
-setup by 398.8 ps on a loop from the banks' credits through the bus
-decision (`runs/llc_slice_trunk.rst`); that change moves port timing in
-nine of the eleven runs, with the bench's checks and figures unchanged
-(`runs/rtl_traces.rst`, *Registered bank outputs*).
+(`runs/llc_slice_route.rst`). The hub then came to register the banks'
+credit, idle and ready outputs before it uses them, because the slice's
+placement missed setup by 398.8 ps on a loop from the banks' credits
+through the bus decision (`runs/llc_slice_trunk.rst`). That restructuring
+moves the cycle in which a returned credit, a drained bank or a late ready
+is seen, so the port traces are not identical to the first passing RTL's:
+against `f93e2f7` with the M-1 fix applied as a patch, 9 of the 11 bench
+runs differ, first in cycle 96, and only `workload` and `latency` are
+identical (`make rtl-traces`, `runs/rtl_traces.rst`). The bench's own
+checks and figures are unchanged. This target is missed and stands in
+`signoff/pending`.
 
 ## Targets
 
@@ -119,9 +123,10 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, top 36 of at most 289 and 448 bank chains through it; all shifted in the routed netlists | `make scan-shift`, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
-| static IR drop | 2.5% in all, planned as 1.5% bank and 1.0% top | bank 1.13% (7.9 mV); top, bank included, 1.53% on VDD, 1.49% on VSS (earlier routed top, same grid) | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`) |
+| static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top's own 1.53% on VDD and 1.49% on VSS (earlier routed top, same grid), missed; from the top's pins to a bank's cells about 2.66%, missed | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`) |
 | DRC, LVS | clean | bank: no DRC violation, LVS passed; top: 8 router violations left, LVS fails on their 2 shorts; the earlier routed top passed LVS with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_slice_upper_layers.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
+| port traces after restructuring | identical to the first passing RTL in every cycle of every bench run | 9 of 11 runs differ, first in cycle 96 (`backpressure`, `stream`, `counters`), missed | `make rtl-traces` (`runs/rtl_traces.rst`) |
 
 ## Open findings
 
@@ -204,7 +209,7 @@ protocol models need `rumur` (Debian package).
 | `make flat-timing` | both routed netlists with their SPEF, per corner and mode |
 | `make check-targets` | the targets that `signoff` does not measure, on the routed databases |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `scripts/compare_rtl_traces.sh` | port traces of every bench run against the first passing RTL |
+| `make rtl-traces` | port traces of every bench run against the first passing RTL with the M-1 fix (`scripts/compare_rtl_traces.sh`) |
 
 ## Layout
 

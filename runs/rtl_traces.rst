@@ -150,7 +150,27 @@ rtl-traces`` on ``52de244`` (the RTL of ``03f6bee``) gave::
    FAIL +test=counters: ports differ first in cycle 96
    rc 1
 
-These are the cycles of *Registered bank outputs* above, run for run. The
+These are the cycles of *Registered bank outputs* above, run for run.
+The RTL of ``1980bd1``, the commit before those registers, against the
+same patched reference (a work tree of ``52de244`` with the script and
+patch of ``a1cc4d5`` and ``rtl/`` taken from ``1980bd1``) gave 11 of 11
+runs identical::
+
+   PASS +test=directed: 6569 cycles identical
+   PASS +test=errors: 9822 cycles identical
+   PASS +test=sweep: 29600 cycles identical
+   PASS +test=random +seed=1: 10708 cycles identical
+   PASS +test=random +seed=2: 10761 cycles identical
+   PASS +test=backpressure: 2907 cycles identical
+   PASS +test=reset: 3261 cycles identical
+   PASS +test=workload: 4989 cycles identical
+   PASS +test=latency: 525 cycles identical
+   PASS +test=stream: 6854 cycles identical
+   PASS +test=counters: 822 cycles identical
+
+So the patch stands for the M-1 fix in full, every restructuring before
+``10e9003`` keeps the traces, and the registers are the only cause of the
+difference. The
 target is missed: the hub's registers on the banks' credit, idle and ready
 outputs are a restructuring for timing, and they move the cycle in which a
 returned credit, a drained bank or a late ready is seen at the ports. The

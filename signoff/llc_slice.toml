@@ -45,7 +45,7 @@ reason = "the slice reset is asynchronous at the port and synchronized on clk"
 
 [[crossing]]
 scheme = "static"
-from = ["u_bank_*.rsp_header"]
+from = ["u_bank_*.rsp_header[20]", "u_bank_*.rsp_header[21]", "u_bank_*.rsp_header[22]", "u_bank_*.rsp_header[23]", "u_bank_*.rsp_header[24]", "u_bank_*.rsp_header[25]", "u_bank_*.rsp_header[26]", "u_bank_*.rsp_header[27]", "u_bank_*.rsp_header[28]", "u_bank_*.rsp_header[29]", "u_bank_*.rsp_header[30]", "u_bank_*.rsp_header[31]"]
 to = ["u_response_arbiter.rsp_header"]
 reason = "bits 20 to 31 of a bank's response header are zero by the interface specification (Response header): the bank ties them low, so its timing view gives them no clock arc, and they never change"
 

@@ -74,6 +74,7 @@ signoff:
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) rtl-traces || status=1; \
+	$(MAKE) ir-top || status=1; \
 	date +"end %s" >> build/signoff_times.txt; \
 	exit $$status
 
@@ -98,6 +99,28 @@ slice-eco-check:
 # PROTOCOL MODELS (outside CI)
 model:
 	bash model/murphi/run.sh build/murphi
+
+# TOP IR DROP WITH THE BANKS' CURRENT ALONG THEIR PINS
+# The command's ir check draws each bank's current at the centres of its
+# supply pins. This check gives every pin as segments of the top's M7 strap
+# pitch as well, with each bank at the power of its own sign-off run, and
+# holds the top to its share of the drop.
+IR_TOP_DIR ?= build/ir_top
+IR_TOP_ODB ?= $(SLICE_FINAL_ODB)
+IR_TOP_BANK_REPORT ?= build/signoff/llc_bank/report.json
+IR_TOP_SEGMENT_UM ?= 10.8
+IR_TOP_LIMIT_PCT = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/llc_slice.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+
+.PHONY: ir-top
+ir-top:
+	mkdir -p $(IR_TOP_DIR)
+	test -n "$(IR_TOP_LIMIT_PCT)"
+	LLC_IR_ODB=$(IR_TOP_ODB) LLC_IR_BANK_REPORT=$(IR_TOP_BANK_REPORT) \
+	LLC_IR_SEGMENT_UM=$(IR_TOP_SEGMENT_UM) LLC_IR_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) \
+	LLC_IR_DIR=$(IR_TOP_DIR) \
+		openroad -no_init -threads $(NUM_CORES) -exit scripts/ir_top.tcl > $(IR_TOP_DIR)/ir_top.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) ir_top|^llc_bank' $(IR_TOP_DIR)/ir_top.log; \
+	test $$status = 0 && test $$(grep -c '^PASS ir_top' $(IR_TOP_DIR)/ir_top.log) = 2
 
 # PORT TRACES
 # Every bench run on the current RTL against the first passing RTL with the

@@ -123,7 +123,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, top 36 of at most 289 and 448 bank chains through it; all shifted in the routed netlists | `make scan-shift`, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
-| static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top's own 1.53% on VDD and 1.49% on VSS (earlier routed top, same grid), missed; from the top's pins to a bank's cells about 2.66%, missed | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`) |
+| static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top in the command 1.53% on VDD and 1.49% on VSS (earlier routed top), missed, with each bank's current drawn at its pins' centres; top with the current along the pins 0.30% on VDD and 0.54% on VSS (tree-stage database of the rebuilt top), so at most 1.67% in all | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`); `make ir-top` (`runs/llc_slice_ir_top.rst`) |
 | DRC, LVS | clean | bank: no DRC violation, LVS passed; top: 8 router violations left, LVS fails on their 2 shorts; the earlier routed top passed LVS with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_slice_upper_layers.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 | port traces after restructuring | identical to the first passing RTL in every cycle of every bench run | 9 of 11 runs differ, first in cycle 96 (`backpressure`, `stream`, `counters`), missed | `make rtl-traces` (`runs/rtl_traces.rst`) |
@@ -200,6 +200,12 @@ this machine), OpenROAD-flow-scripts with the asap7 platform at
 `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. The
 protocol models need `rumur` (Debian package).
 
+The command's `ir` check at the top joins each bank's current to the
+centres of its supply pins, which concentrates it at 35 points, so its
+figure for the top is not the top's drop. That item stays open in
+`signoff/pending` under a `tool:` reason, and `make ir-top` stands in for
+it (`runs/llc_slice_ir_top.rst`).
+
 | command | what it does |
 |---|---|
 | `make test` | the CI run: testbench, coverage and mutants through `signoff`, the bank through global placement, early sign-off of both levels, the floorplan and scan rule check |
@@ -210,6 +216,7 @@ protocol models need `rumur` (Debian package).
 | `make check-targets` | the targets that `signoff` does not measure, on the routed databases |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make rtl-traces` | port traces of every bench run against the first passing RTL with the M-1 fix (`scripts/compare_rtl_traces.sh`) |
+| `make ir-top` | the top's static drop with each bank's current along its supply pins, standing in for the command's `ir` item at the top |
 
 ## Layout
 

@@ -399,3 +399,23 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_slice_remote_registers.rst
+   * - bank, rebuilt a third time from an empty build (build/llc_bank)
+     - 03f6bee
+     - GDS and sign-off
+     - -209.7
+     - -
+     - -48.4
+     - 0
+     - 0
+     - -
+     - llc_rebuild_branches.rst
+   * - slice, remote-register branches, M7 kept whole, tree stage on the bank's tree-stage views (build/llc_slice)
+     - 03f6bee, flow of 73aa060
+     - global route
+     - -108.3
+     - -99.3
+     - -18.1
+     - 0
+     - -
+     - -
+     - llc_rebuild_branches.rst

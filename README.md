@@ -73,8 +73,15 @@ repair split 748 long wires with 1,594 buffers and took the estimate to
 north pins' crossings fill every third M7 track, which is all that the
 router counted there with 5% of M7 taken; with M7 kept whole a trial
 route of the same database ended with no overflow
-(`runs/llc_slice_edge_crossings.rst`). The top has not yet been routed
-again, so the figures above and in `signoff/pending` are those of the
+(`runs/llc_slice_edge_crossings.rst`). That build folder was lost as well,
+before the top's detailed route ended, and both levels were built once
+more from an empty build (`runs/llc_rebuild_branches.rst`). The bank
+repeated its figures and its whole `signoff` run (SIGNOFF OPEN with 25
+checks passing and slack, clocks and electrical open), and the top, with
+the remote registers on branches of their own and M7 kept whole, routed
+globally with no overflow at -108.3 ps setup and -18.1 ps hold with
+global-route parasitics. No detailed route of this top has finished, so
+the top's figures above and in `signoff/pending` are those of the
 upper-layer top.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a

@@ -419,3 +419,13 @@ means the figure was not measured in that run.
      - -
      - -
      - llc_rebuild_branches.rst
+   * - slice, remote-register branches, M7 kept whole, routed (build/llc_slice, signoff --only slack,electrical,clocks and routing,lvs)
+     - 03f6bee, flow of 73aa060
+     - GDS
+     - -240.9
+     - -367.4
+     - -40.3
+     - 0
+     - 0 router violations
+     - 463,224
+     - llc_rebuild_branches.rst

@@ -56,5 +56,48 @@ memory-side output entry's clock gate. The bank's tree-stage views make the top'
 repair 1,200 more hold buffers, and the global-route stage on the routed
 views then starts at -12.4 ps hold.
 
+Routed top
+----------
+
 The top's detailed routing (``make -f flow/llc_slice/Makefile
-NUM_CORES=12 finish``) started on this global route with no overflow.
+NUM_CORES=12 finish``) started on this global route with no overflow and
+ended with no violation after 2 h 2 min (peak 25.5 GB), through 48,507, 9,656, 6,495,
+423, 39, 25, 19 and 19 violations. Its GDS is
+``runs/llc_slice_rebuilt_routed.png`` (``scripts/gds_picture.py``).
+``signoff run signoff/llc_slice.toml --only slack,electrical,clocks -j 8``
+(``build/signoff/slice_timing``) and ``--only routing,lvs -j 6``
+(``build/signoff/slice_route``) ran on it:
+
+=============================  ===================  ===================
+figure                         upper-layer top      this top
+=============================  ===================  ===================
+setup, SS, func                -250.0 ps            -240.9 ps
+endpoints missing setup        2,620                5,518
+setup TNS                      -185.7 ns            -367.4 ns
+outputs, setup                 -106.2 ps            -107.2 ps
+hold, FF, func                 -27.2 ps             -33.5 ps
+hold, SS, shift                -                    -40.3 ps
+port registers' clock skew     232.5 ps             111.1 ps
+port registers over 58.8 ps    334                  302
+pins over the slew limit, SS   626                  635
+router violations              8                    0
+LVS                            2 shorts             passed
+=============================  ===================  ===================
+
+The worst setup path is no longer a gate enable but the bus: the hub's
+``bus_byte_en[42]`` register into ``u_bank_6``'s pin, 862 ps through ten
+buffers along one route from the spine, the last three of them BUFx3 and
+BUFx2 placement buffers driving 22 to 32 fF at up to 156 ps of slew. The
+global route had read -108.3 ps, so the routed parasitics of these long
+bus wires cost about 130 ps more than its estimate. The worst hold paths
+are ``req_valid`` into the hub's input register and a bank's ``rsp_data``
+into the response arbiter. The worst port register is a response
+arbiter register clocked 111 ps after the mean; the branches took the
+skew from 232.5 to 111.1 ps but the limit is 58.8 ps. The slew misses
+are long wires again (``wire87603/A``, 786 ps).
+
+The routing check had not reported when this record was written. LVS
+passed, so the ``llc_slice:lvs`` row is removed.
+
+Not run on this top: the whole ``signoff`` run, flat timing, the scan
+shift simulation, the target script and ``make ir-top``.

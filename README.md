@@ -44,7 +44,7 @@ checks, LVS, bench, coverage, mutants, equivalence and gate-level
 simulation among them, with drc and routing passing in a run of their own
 (`runs/llc_slice_eco.rst`), IR at 1.53% against the top's 1.0% share, and record not run.
 No whole `signoff` run has been made on the current top. Slack, clocks,
-electrical, LVS, routing and IR are open in `signoff/pending`. The scan shift
+electrical, routing and IR are open in `signoff/pending`. The scan shift
 simulation passes on both routed netlists, the reset simulation passes,
 the target script passes at both levels, and flat timing misses setup at
 SS (-250.0 ps) and hold at both corners (-47.9 ps at FF). Neither level meets setup at SS. `make
@@ -80,9 +80,14 @@ repeated its figures and its whole `signoff` run (SIGNOFF OPEN with 25
 checks passing and slack, clocks and electrical open), and the top, with
 the remote registers on branches of their own and M7 kept whole, routed
 globally with no overflow at -108.3 ps setup and -18.1 ps hold with
-global-route parasitics. No detailed route of this top has finished, so
-the top's figures above and in `signoff/pending` are those of the
-upper-layer top.
+global-route parasitics. Its detailed route ended with no violation. On
+it, `signoff run --only slack,electrical,clocks` (`build/signoff/slice_timing`)
+reads setup -240.9 ps at SS (the hub's bus registers into a far bank's
+pins, along long routes of weak placement buffers), hold -40.3 ps, 635
+pins over the slew limit and the port registers' clock skew at 111.1 ps,
+and `--only routing,lvs` passes LVS (`runs/llc_rebuild_branches.rst`). No
+whole `signoff` run, flat timing or scan shift simulation was run on this
+top, and the figures above from those runs are the upper-layer top's.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on
@@ -112,8 +117,8 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | target | required | measured | run |
 |---|---|---|---|
 | clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -28.1 ps after the tree (flow estimate); -209.7 ps routed, 1,009 endpoints | `signoff run` on build/llc_bank (`runs/llc_slice_routed.rst`, `runs/llc_bank_pass4.rst`) |
-| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -220.4 ps after the tree; -84.4 ps at global route; -250.0 ps routed, 2,620 endpoints | `signoff run --only slack,electrical,clocks` on build/llc_slice (`runs/llc_slice_upper_layers.rst`) |
-| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top -27.2 ps routed (FF); flat -47.9 ps (FF) | same runs; `make flat-timing` |
+| clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -270.6 ps after the tree; -108.3 ps at global route; -240.9 ps routed, 5,518 endpoints | `signoff run --only slack,electrical,clocks` on build/llc_slice (`runs/llc_rebuild_branches.rst`) |
+| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top -33.5 ps routed (FF), -40.3 ps in shift (SS); flat -47.9 ps (FF, upper-layer top) | same runs; `make flat-timing` |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |
@@ -131,7 +136,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
 | static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top in the command 1.53% on VDD and 1.49% on VSS (earlier routed top), missed, with each bank's current drawn at its pins' centres; top with the current along the pins 0.30% on VDD and 0.54% on VSS (tree-stage database of the rebuilt top), so at most 1.67% in all | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`); `make ir-top` (`runs/llc_slice_ir_top.rst`) |
-| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: 8 router violations left, LVS fails on their 2 shorts; the earlier routed top passed LVS with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_slice_upper_layers.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: no router violation left, LVS passed, the command's routing check not read; an earlier routed top passed with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_rebuild_branches.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 | port traces after restructuring | identical to the first passing RTL in every cycle of every bench run | 9 of 11 runs differ, first in cycle 96 (`backpressure`, `stream`, `counters`), missed | `make rtl-traces` (`runs/rtl_traces.rst`) |
 

@@ -96,8 +96,18 @@ arbiter register clocked 111 ps after the mean; the branches took the
 skew from 232.5 to 111.1 ps but the limit is 58.8 ps. The slew misses
 are long wires again (``wire87603/A``, 786 ps).
 
-The routing check had not reported when this record was written. LVS
-passed, so the ``llc_slice:lvs`` row is removed.
+The routing check passed as well (50 minutes), and LVS passed, so the
+``llc_slice:routing`` and ``llc_slice:lvs`` rows are removed.
 
-Not run on this top: the whole ``signoff`` run, flat timing, the scan
-shift simulation, the target script and ``make ir-top``.
+The project's own checks on the routed levels:
+
+- ``make scan-shift``: SCAN SHIFT PASS, 56 bank chains and 484 slice
+  chains (the top's 36 and the banks' 448 through it), 266 to 288 flops.
+- ``make check-targets``: both levels pass (outline 2.499:1, channels
+  9.98 to 10.01 um, SLVT 15.4% at the top and 19.2% in the bank, chains
+  of at most 288 flops).
+- ``make ir-top``: 0.33% on VDD (2.34 mV at ``wire78714``) and 0.54% on
+  VSS (3.81 mV at ``wire79645``), both under 1.0%.
+
+Not run on this top: the whole ``signoff`` run (drc, ir, equivalence,
+gate-level simulation and the rest).

@@ -55,12 +55,16 @@ pins in 10.8 um segments   0.30%        0.54%        1.0%
 bank's own (command)       1.13%                     1.5%
 =========================  ===========  ===========  ==========
 
+On the routed top of *Both levels again from an empty build, with the
+remote-register branches* (``6_final.odb``), ``make ir-top`` read::
+
+   PASS ir_top VDD: 0.33% (2.34 mV) at wire78714, limit 1.0%, 588634 instances
+   PASS ir_top VSS: 0.54% (3.81 mV) at wire79645, limit 1.0%, 588634 instances
+
 Not checked
 -----------
 
-- The check ran on the tree-stage database, not on a routed top, and the
-  top's own cells had default activity, not the workload's. The routed
-  top's own cells differ by the global-route stage's buffers.
+- The top's own cells had default activity, not the workload's.
 - The segments draw equal current from every part of a strap. The bank's
   real draw follows its cells, which the bank's own run covers.
 - The command's ``ir`` item stays open, under a ``tool:`` reason.

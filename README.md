@@ -8,7 +8,7 @@ eight copies of one hardened partition, `llc_bank`, with 104 SRAM macros.
 This is revision A0. The specification is in `doc/interface.rst` and
 `doc/plan.rst`.
 
-![The routed slice's GDS: eight banks in two rows facing the spine, the hub in the spine, the keep-out in the spine at 30% of the width, the edge pins at the north and south](runs/llc_slice_routed.png)
+![The routed slice's GDS: eight banks in two rows facing the spine, the hub in the spine, the keep-out in the spine at 30% of the width, the edge pins at the north and south](runs/llc_slice_rebuilt_routed.png)
 
 **The design is not signed off.** Both levels were built again from an
 empty build folder on the current RTL (`runs/llc_slice_routed.rst`). The
@@ -44,7 +44,7 @@ checks, LVS, bench, coverage, mutants, equivalence and gate-level
 simulation among them, with drc and routing passing in a run of their own
 (`runs/llc_slice_eco.rst`), IR at 1.53% against the top's 1.0% share, and record not run.
 No whole `signoff` run has been made on the current top. Slack, clocks,
-electrical, routing and IR are open in `signoff/pending`. The scan shift
+electrical and IR are open in `signoff/pending`. The scan shift
 simulation passes on both routed netlists, the reset simulation passes,
 the target script passes at both levels, and flat timing misses setup at
 SS (-250.0 ps) and hold at both corners (-47.9 ps at FF). Neither level meets setup at SS. `make
@@ -85,9 +85,9 @@ it, `signoff run --only slack,electrical,clocks` (`build/signoff/slice_timing`)
 reads setup -240.9 ps at SS (the hub's bus registers into a far bank's
 pins, along long routes of weak placement buffers), hold -40.3 ps, 635
 pins over the slew limit and the port registers' clock skew at 111.1 ps,
-and `--only routing,lvs` passes LVS (`runs/llc_rebuild_branches.rst`). No
-whole `signoff` run, flat timing or scan shift simulation was run on this
-top, and the figures above from those runs are the upper-layer top's.
+and `--only routing,lvs` passes both (`runs/llc_rebuild_branches.rst`).
+The scan shift simulation, the target script and `make ir-top` (0.33% and
+0.54%) pass on it. No whole `signoff` run was made on this top.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on
@@ -135,8 +135,8 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | scan chains | <= 300 flops, none across a boundary | bank 56 of at most 288, top 36 of at most 289 and 448 bank chains through it; all shifted in the routed netlists | `make scan-shift`, `scripts/check_targets.py` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
-| static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top in the command 1.53% on VDD and 1.49% on VSS (earlier routed top), missed, with each bank's current drawn at its pins' centres; top with the current along the pins 0.30% on VDD and 0.54% on VSS (tree-stage database of the rebuilt top), so at most 1.67% in all | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`); `make ir-top` (`runs/llc_slice_ir_top.rst`) |
-| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: no router violation left, LVS passed, the command's routing check not read; an earlier routed top passed with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_rebuild_branches.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
+| static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top in the command 1.53% on VDD and 1.49% on VSS (earlier routed top), missed, with each bank's current drawn at its pins' centres; top with the current along the pins 0.33% on VDD and 0.54% on VSS (routed rebuilt top), so at most 1.67% in all | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`); `make ir-top` (`runs/llc_slice_ir_top.rst`) |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: no router violation left, routing and LVS checks passed, drc not run on it; an earlier routed top passed with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_rebuild_branches.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 | port traces after restructuring | identical to the first passing RTL in every cycle of every bench run | 9 of 11 runs differ, first in cycle 96 (`backpressure`, `stream`, `counters`), missed | `make rtl-traces` (`runs/rtl_traces.rst`) |
 

@@ -108,6 +108,12 @@ The project's own checks on the routed levels:
   of at most 288 flops).
 - ``make ir-top``: 0.33% on VDD (2.34 mV at ``wire78714``) and 0.54% on
   VSS (3.81 mV at ``wire79645``), both under 1.0%.
+- ``make flat-timing`` (4 threads) misses, as on the upper-layer top::
+
+     SUMMARY slow  func  setup WNS -304.8 TNS -1746098.5 violations 21321, hold WNS -52.0 TNS -7561.0 violations 539, MISS (599.9 s)
+     SUMMARY slow  shift setup WNS 0.0 TNS 0.0 violations 0, hold WNS -15.1 TNS -66.8 violations 9, MISS (451.9 s)
+     SUMMARY fast  func  setup WNS 0.0 TNS 0.0 violations 0, hold WNS -47.9 TNS -27524.3 violations 3441, MISS (524.6 s)
+     SUMMARY fast  shift setup WNS 0.0 TNS 0.0 violations 0, hold WNS -19.9 TNS -116.7 violations 13, MISS (405.5 s)
 
 Not run on this top: the whole ``signoff`` run (drc, ir, equivalence,
 gate-level simulation and the rest).

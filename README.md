@@ -87,7 +87,8 @@ pins, along long routes of weak placement buffers), hold -40.3 ps, 635
 pins over the slew limit and the port registers' clock skew at 111.1 ps,
 and `--only routing,lvs` passes both (`runs/llc_rebuild_branches.rst`).
 The scan shift simulation, the target script and `make ir-top` (0.33% and
-0.54%) pass on it. No whole `signoff` run was made on this top.
+0.54%) pass on it, and flat timing misses setup at SS by 304.8 ps and hold
+by 52.0 ps. No whole `signoff` run was made on this top.
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on
@@ -118,7 +119,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 |---|---|---|---|
 | clock `clk`, bank | 850 MHz, setup WNS >= 0 at SS | -28.1 ps after the tree (flow estimate); -209.7 ps routed, 1,009 endpoints | `signoff run` on build/llc_bank (`runs/llc_slice_routed.rst`, `runs/llc_bank_pass4.rst`) |
 | clock `clk`, top | 850 MHz, setup WNS >= 0 at SS | -270.6 ps after the tree; -108.3 ps at global route; -240.9 ps routed, 5,518 endpoints | `signoff run --only slack,electrical,clocks` on build/llc_slice (`runs/llc_rebuild_branches.rst`) |
-| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top -33.5 ps routed (FF), -40.3 ps in shift (SS); flat -47.9 ps (FF, upper-layer top) | same runs; `make flat-timing` |
+| hold | >= 0 at SS and FF | bank -48.4 ps routed (FF, scan inputs); top -33.5 ps routed (FF), -40.3 ps in shift (SS); flat -52.0 ps (SS) and -47.9 ps (FF) | same runs; `make flat-timing` (`runs/llc_rebuild_branches.rst`) |
 | response throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | request throughput | >= 54.4 GB/s | 54.42 GB/s | bench `+test=workload` |
 | hit latency | <= 12 cycles | 10 cycles | bench `+test=latency` |

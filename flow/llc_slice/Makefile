@@ -63,13 +63,41 @@ grt-route:
 # Detailed routing and the final steps run as the flow's do- targets, which
 # check no dependencies. The flow's own targets start synthesis again
 # whenever the bank's views are newer than the slice's netlist, as they are
-# once the routed bank's views follow the slice's early stages.
-FINISH_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+# once the routed bank's views follow the slice's early stages. Between
+# detailed routing and fill, the nets of any violation that the router
+# left are routed again (route-clean).
+FINISH_STEPS = do-5_3_fillcell do-5_route do-5_route.sdc \
 	do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 finish:
 	test -f $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	$(MAKE) -f $(PROJECT_ROOT)/flow/llc_slice/Makefile route-clean
 	for step in $(FINISH_STEPS); do $(ORFS) $$step || exit 1; done
+
+# The router's database is kept as 5_2_route_drt.odb, which the stage reads;
+# it writes 5_2_route.odb only if it leaves fewer violations. An attempt
+# that stops on a pin without an access point (DRT-1231) is started again
+# with that pin's cell's nets drawn anew, up to three attempts.
+LOGS = $(WORK_HOME)/logs/asap7/llc_slice/base
+
+.PHONY: route-clean
+route-clean:
+	test -f $(RESULTS)/5_2_route_drt.odb
+	test -f $(REPORTS)/5_route_drc.rpt
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/route_access_pins.txt $(LOGS)/5_2_route_clean_*.log
+	for attempt in 1 2 3; do \
+		$(ORFS) LLC_ROUTE_ACCESS_PINS=$(RESULTS)/route_access_pins.txt \
+			run RUN_SCRIPT=$(PROJECT_ROOT)/flow/llc_slice/route_clean.tcl \
+			RUN_LOG_NAME_STEM=5_2_route_clean_$$attempt; \
+		grep -q '^routing violations left: ' $(LOGS)/5_2_route_clean_$$attempt.log && break; \
+		grep -o 'Pin [^ ]* does not have access point' $(LOGS)/5_2_route_clean_$$attempt.log \
+			| cut -d' ' -f2 >> $(RESULTS)/route_access_pins.txt || exit 1; \
+	done; \
+	grep '^routing violations' $(LOGS)/5_2_route_clean_$$attempt.log; \
+	grep -q '^routing violations left: ' $(LOGS)/5_2_route_clean_$$attempt.log
 
 # ECO ON THE ROUTED TOP
 # The ECO reads the base variant's routed top and writes the variant eco:

@@ -78,7 +78,10 @@ export LLC_GRT_REPAIR ?= 1
 # The upper-layer route still had 28, 9 and 8 violations after iterations
 # 6 to 8, all in the hub, where the first iterations take most of the
 # time. Later iterations on a few violations take minutes, so the router
-# gets 20 before the flow goes on with whatever is left listed.
+# gets 20. The nets of any violation that it leaves are then destroyed and
+# routed again, in up to three rounds (route-clean in
+# flow/llc_slice/Makefile, flow/llc_slice/route_clean.tcl), and what
+# those leave goes on to sign-off, which lists it.
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # PLACEMENT

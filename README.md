@@ -90,6 +90,20 @@ The scan shift simulation, the target script and `make ir-top` (0.33% and
 0.54%) pass on it, and flat timing misses setup at SS by 304.8 ps and hold
 by 52.0 ps. No whole `signoff` run was made on this top.
 
+That build ran the top's tree stage on the bank's tree-stage views.
+`make signoff` runs it on the routed bank's views, at 8 threads up to the
+global route, and its build of `1d4d07f` ended the top's 20
+detailed-routing iterations with one short left: `rsp_data[19]`'s V6 at
+(629.200, 311.184) um lands on the end of `u_bank_4`'s VSS strap, where
+the response pin's M7 track lies 1.12 um inside the bank, just past the
+1.08 um edge strip that the bank's abstract leaves unobstructed. The
+routing and LVS checks failed on it (`signoff/pending`). The top's finish
+now has a step between detailed routing and fill, `route-clean`
+(`flow/llc_slice/route_clean.tcl`), that destroys the wires of every
+signal net named in the router's violation report and routes them again,
+up to three rounds; on a clean route it changes nothing. It has been run
+on the flow's small example design only, not yet on that build.
+
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on
 an enable from a port go through clock gates of at most eight flops
@@ -137,7 +151,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
 | static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top in the command 1.53% on VDD and 1.49% on VSS (earlier routed top), missed, with each bank's current drawn at its pins' centres; top with the current along the pins 0.33% on VDD and 0.54% on VSS (routed rebuilt top), so at most 1.67% in all | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`); `make ir-top` (`runs/llc_slice_ir_top.rst`) |
-| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: no router violation left, routing and LVS checks passed, drc not run on it; an earlier routed top passed with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_rebuild_branches.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: no router violation left, routing and LVS checks passed, drc not run on it; the `make signoff` build of `1d4d07f` failed routing and LVS on one short; an earlier routed top passed with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_rebuild_branches.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 | port traces after restructuring | identical to the first passing RTL in every cycle of every bench run | 9 of 11 runs differ, first in cycle 96 (`backpressure`, `stream`, `counters`), missed | `make rtl-traces` (`runs/rtl_traces.rst`) |
 

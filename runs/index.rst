@@ -429,3 +429,13 @@ means the figure was not measured in that run.
      - 0 router violations
      - 463,224
      - llc_rebuild_branches.rst
+   * - slice along make signoff's path, tree stage on the routed bank's views (build/llc_slice)
+     - 03f6bee, flow of 03d9b7e
+     - detailed route
+     - -96.6
+     - -
+     - -10.2
+     - 0
+     - 2 router violations (one short)
+     - -
+     - llc_slice_route_clean.rst

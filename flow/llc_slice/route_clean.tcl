@@ -36,6 +36,30 @@ proc violation_nets {report} {
   return [list $count [lsort -unique $names]]
 }
 
+# A short of a signal net with a supply pin or a block's obstruction gets a
+# routing obstruction on its layer over the marker's box, 0.2 um wider on
+# every side, for the rounds: the first round without it drew the same
+# short again. The obstructions are removed once the rounds end.
+proc supply_short_boxes {report} {
+  set boxes {}
+  set file [open $report r]
+  set type ""
+  set srcs ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type:\s*(\S+)} $line -> type]} {
+      set srcs ""
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      if {$type eq "Short" && ([string match "*inst:*" $srcs] || [regexp {net:(VDD|VSS)\M} $srcs])} {
+        lappend boxes [list $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $boxes]
+}
+
 proc destroy_wire {net} {
   if {[$net getSigType] in {POWER GROUND}} {
     return 0
@@ -103,6 +127,17 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set report $::env(REPORTS_DIR)/5_2_route_clean_drc.rpt
 
+set keepouts {}
+set tech [ord::get_db_tech]
+foreach box [supply_short_boxes $::env(REPORTS_DIR)/5_route_drc.rpt] {
+  lassign $box layer x0 y0 x1 y1
+  set um [$block getDbUnitsPerMicron]
+  lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round(($x0 - 0.2) * $um)}] [expr {round(($y0 - 0.2) * $um)}] \
+    [expr {round(($x1 + 0.2) * $um)}] [expr {round(($y1 + 0.2) * $um)}]]
+  puts "keep-out on $layer around ($x0, $y0) - ($x1, $y1)"
+}
+
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 3 && $count > 0} {incr round} {
   set destroyed 0
@@ -117,6 +152,10 @@ for {set round 0} {$round < 3 && $count > 0} {incr round} {
   detailed_route -output_drc $report {*}$arguments -verbose 1
   lassign [violation_nets $report] count names
   puts "round $round: routing violations $count"
+}
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 
 if {![design_is_routed]} {

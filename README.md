@@ -93,16 +93,20 @@ by 52.0 ps. No whole `signoff` run was made on this top.
 That build ran the top's tree stage on the bank's tree-stage views.
 `make signoff` runs it on the routed bank's views, at 8 threads up to the
 global route, and its build of `1d4d07f` ended the top's 20
-detailed-routing iterations with one short left: `rsp_data[19]`'s V6 at
-(629.200, 311.184) um lands on the end of `u_bank_4`'s VSS strap, where
-the response pin's M7 track lies 1.12 um inside the bank, just past the
-1.08 um edge strip that the bank's abstract leaves unobstructed. The
+detailed-routing iterations with one short left: `rsp_data[19]`, on its
+way from a buffer in the spine to its north-edge pin, climbs from the
+1.08 um strip along `u_bank_4`'s west edge, which the bank's abstract
+leaves unobstructed, to M7 by a V6 at (629.200, 311.184) um that overlaps
+the end of the bank's VSS strap by 43 nm. The
 routing and LVS checks failed on it (`signoff/pending`). The top's finish
 now has a step between detailed routing and fill, `route-clean`
 (`flow/llc_slice/route_clean.tcl`), that destroys the wires of every
 signal net named in the router's violation report and routes them again,
-up to three rounds; on a clean route it changes nothing. It has been run
-on the flow's small example design only, not yet on that build.
+up to three rounds, with a routing obstruction over each supply short;
+on a clean route it changes nothing. A build along `make signoff`'s path
+repeated the router's short exactly; a reroute without the obstruction
+drew it again, and the form with it gave no result before the session's
+time ran out (`runs/llc_slice_route_clean.rst`).
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on

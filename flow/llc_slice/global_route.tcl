@@ -67,14 +67,20 @@ if {$::env(LLC_GRT_REPAIR)} {
   orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repaired.sdc
 }
 
+# BANK EDGE STRIPS
+# The parts of the banks' outlines that their abstract leaves free on M1 to
+# M6 are obstructed for the global and the detailed route
+# (flow/llc_slice/bank_edge_strips.tcl).
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+source $::env(PROJECT_ROOT)/flow/llc_slice/bank_edge_strips.tcl
+
 # ROUTES OVER THE BANKS
 # The global router takes the top routing layer above a block that fills
 # the layer below as unreachable, since no via can leave it, and so gives
 # M7 no tracks over the banks. A straight M7 route needs no via there. With
 # M8 in the router's range but obstructed over the whole die, M7 keeps its
 # tracks over the banks, and no guide may land on M8.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set m8_cover [odb::dbObstruction_create $block [$tech findLayer M8] \
   [$die xMin] [$die yMin] [$die xMax] [$die yMax]]

@@ -7,7 +7,7 @@ include flow/orfs.mk
 BANK_RESULTS = build/llc_bank/results/asap7/llc_bank/base
 SLICE_RESULTS = build/llc_slice/results/asap7/llc_slice/base
 
-.PHONY: test ci-function ci-flow model bank-gpl slice-place slice-synth
+.PHONY: test ci-function ci-flow edge-strips-test model bank-gpl slice-place slice-synth
 
 # CI
 # The functional checks and the flow run side by side: signoff takes 6
@@ -19,13 +19,30 @@ ci-function:
 	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_slice
 	signoff run signoff/llc_bank.toml --only lock,design,bench,coverage -j 6 --out build/signoff/ci_bank
 
-ci-flow:
+ci-flow: edge-strips-test
 	$(MAKE) bank-gpl NUM_CORES=8
 	$(PYTHON) scripts/check_floorplan.py --level llc_bank --odb $(BANK_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/llc_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb
 	$(MAKE) bank-views NUM_CORES=8 BANK_VIEWS_ODB=$(abspath $(BANK_RESULTS))/3_3_place_gp.odb
 	$(MAKE) slice-synth
 	signoff run signoff/llc_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
+
+# The top's obstructions over the banks' free edge strips
+# (flow/llc_slice/bank_edge_strips.tcl) on a small block: 36 with its pins
+# clear, among them an M1 strip of the mirrored (MY) copy and the shorter
+# M6 strip of the flipped (MX) copy, and a stop with a pin inside a strip.
+EDGE_STRIPS_CASE = tests/cases/bank_edge_strips
+edge-strips-test:
+	mkdir -p build/edge_strips
+	PROJECT_ROOT=$(CURDIR) BLK_LEF=$(EDGE_STRIPS_CASE)/block_pins_clear.lef \
+		openroad -exit $(EDGE_STRIPS_CASE)/run.tcl > build/edge_strips/clear.log 2>&1
+	grep -qx "obstructions over the banks' free edges: 36" build/edge_strips/clear.log
+	grep -qx "obs M1 69000 10000 70000 20000" build/edge_strips/clear.log
+	grep -qx "obs M6 10000 51000 11000 60000" build/edge_strips/clear.log
+	! PROJECT_ROOT=$(CURDIR) BLK_LEF=$(EDGE_STRIPS_CASE)/block_pin_in_strip.lef \
+		openroad -exit $(EDGE_STRIPS_CASE)/run.tcl > build/edge_strips/pin.log 2>&1
+	grep -q "pin a of blk lies in a free part of its abstract on M5" build/edge_strips/pin.log
+	@echo "edge strips: 36 obstructions, pin in a strip stops the stage"
 
 # FLOW
 # The flow's steps run one at a time, whatever -j the caller gave.

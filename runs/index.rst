@@ -439,3 +439,13 @@ means the figure was not measured in that run.
      - 2 router violations (one short)
      - -
      - llc_slice_route_clean.rst
+   * - slice along make signoff's path with the banks' edge strips obstructed from the global route on (build/llc_slice)
+     - 03f6bee, flow of 43ece61
+     - routed, routing and LVS checks
+     - -96.98
+     - -
+     - -9.09
+     - 0
+     - 0 router violations
+     - -
+     - llc_slice_edge_strips.rst

@@ -89,3 +89,8 @@ session's time ran out; it gave no result. On the flow's small example
 design it parsed a report of three markers into one keep-out on M2 and
 destroyed the three named nets; that run's end was not read either.
 Neither the routing nor the LVS check was run on this build.
+
+The top's global route now obstructs the banks' free edge strips on M1 to
+M6; the build of *The top with the banks' edge strips obstructed, along
+make signoff's path* ended detailed routing with no violation, and its
+routing and LVS checks passed.

@@ -1,12 +1,13 @@
 # BANK EDGE STRIPS
-# The bank's abstract obstructs M1 to M6 over its core only, which leaves a
-# strip along each vertical edge of the outline (1.08 um in the bank's
-# view) that the router took as free. The bank's M6 supply straps, its
-# pins, end at that strip, and a via down from M7 that the router put in
-# a strip overlapped a strap's end. Every part of a bank's outline that
-# its abstract leaves free on M1 to M6 is therefore obstructed here, for
-# the global and the detailed route. A block pin inside such a part stops
-# the stage, since the obstruction would cover it.
+# The bank's abstract (write_abstract_lef -bloat_occupied_layers) obstructs
+# M1 to M6 over its core only, which leaves a strip along each vertical
+# edge of the outline (1.08 um in the bank's view) that the router takes as
+# free. The bank's GDS has no shape there, but its M6 supply straps, its
+# pins, end at the strip, and a via that lands in a strip can overlap a
+# strap's end. Every part of a bank's outline that its abstract leaves free
+# on M1 to M6 is therefore obstructed here, for the global and the detailed
+# route. A block pin inside such a part stops the stage, since the
+# obstruction would cover it (tests/cases/bank_edge_strips).
 proc master_strips {master layer} {
   set xs [list 0 [$master getWidth]]
   set ys [list 0 [$master getHeight]]

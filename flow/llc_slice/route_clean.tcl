@@ -38,8 +38,8 @@ proc violation_nets {report} {
 
 # A short of a signal net with a supply pin or a block's obstruction gets a
 # routing obstruction on its layer over the marker's box, 0.2 um wider on
-# every side, for the rounds: the first round without it drew the same
-# short again. The obstructions are removed once the rounds end.
+# every side, for the rounds, since a reroute from the same guides can draw
+# the same short again. The obstructions are removed once the rounds end.
 proc supply_short_boxes {report} {
   set boxes {}
   set file [open $report r]

@@ -8,7 +8,7 @@ eight copies of one hardened partition, `llc_bank`, with 104 SRAM macros.
 This is revision A0. The specification is in `doc/interface.rst` and
 `doc/plan.rst`.
 
-![The routed slice's GDS: eight banks in two rows facing the spine, the hub in the spine, the keep-out in the spine at 30% of the width, the edge pins at the north and south](runs/llc_slice_rebuilt_routed.png)
+![The routed slice's GDS: eight banks in two rows facing the spine, the hub in the spine, the keep-out in the spine at 30% of the width, the edge pins at the north and south](runs/llc_slice_edge_strips.png)
 
 **The design is not signed off.** Both levels were built again from an
 empty build folder on the current RTL (`runs/llc_slice_routed.rst`). The
@@ -92,21 +92,23 @@ by 52.0 ps. No whole `signoff` run was made on this top.
 
 That build ran the top's tree stage on the bank's tree-stage views.
 `make signoff` runs it on the routed bank's views, at 8 threads up to the
-global route, and its build of `1d4d07f` ended the top's 20
-detailed-routing iterations with one short left: `rsp_data[19]`, on its
-way from a buffer in the spine to its north-edge pin, climbs from the
-1.08 um strip along `u_bank_4`'s west edge, which the bank's abstract
-leaves unobstructed, to M7 by a V6 at (629.200, 311.184) um that overlaps
-the end of the bank's VSS strap by 43 nm. The
-routing and LVS checks failed on it (`signoff/pending`). The top's finish
-now has a step between detailed routing and fill, `route-clean`
+global route. The bank's abstract obstructs M1 to M6 only over its core,
+which leaves a 1.08 um strip free along each vertical edge, where the
+bank's M6 supply straps end; the top's global route obstructs those
+strips for the global and the detailed route
+(`flow/llc_slice/bank_edge_strips.tcl`). On the build along that path,
+with the tree stage on the routed bank's views, the global route had no
+overflow (-97.0 ps setup, -9.1 ps hold with global-route parasitics),
+detailed routing ended with no violation after nine iterations, and
+`signoff run --only routing,lvs` passes both
+(`runs/llc_slice_edge_strips.rst`). The rest of `signoff`, scan shift and
+flat timing were not run on that build; the figures above and in the
+table below for them are the earlier routed top's. Between detailed
+routing and fill, the top's finish has a step, `route-clean`
 (`flow/llc_slice/route_clean.tcl`), that destroys the wires of every
 signal net named in the router's violation report and routes them again,
 up to three rounds, with a routing obstruction over each supply short;
-on a clean route it changes nothing. A build along `make signoff`'s path
-repeated the router's short exactly; a reroute without the obstruction
-drew it again, and the form with it gave no result before the session's
-time ran out (`runs/llc_slice_route_clean.rst`).
+on a clean route it changes nothing (`runs/llc_slice_route_clean.rst`).
 
 **RTL freeze:** commit `db5aed1`. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, registers loaded on
@@ -155,7 +157,7 @@ placement parasitics and ideal clocks, tree figures propagated clocks.
 | coverage | 90% of lines and branches | 100% and 100% at both levels, four exclusions | `runs/coverage.rst` |
 | mutants | 26 of 30, 14 of 20 | slice 28 of 30, 19 of 20; bank's own run 26 of 30, 18 of 20; both on `95d53a1` with the fill-order, lost-second-pass and credit tests | `signoff --only mutants` at both levels (`runs/coverage.rst`, *Mutant survivors*) |
 | static IR drop | 2.5% per rail in all, shared as 1.5% bank and 1.0% top | bank's own 1.13% (7.9 mV), met; top in the command 1.53% on VDD and 1.49% on VSS (earlier routed top), missed, with each bank's current drawn at its pins' centres; top with the current along the pins 0.33% on VDD and 0.54% on VSS (routed rebuilt top), so at most 1.67% in all | `signoff run` on build/llc_bank and build/llc_slice (`runs/llc_slice_routed.rst`); `make ir-top` (`runs/llc_slice_ir_top.rst`) |
-| DRC, LVS | clean | bank: no DRC violation, LVS passed; top: no router violation left, routing and LVS checks passed, drc not run on it; the `make signoff` build of `1d4d07f` failed routing and LVS on one short; an earlier routed top passed with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_rebuild_branches.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
+| DRC, LVS | clean | bank: no DRC violation, LVS passed; top along `make signoff`'s path with the banks' edge strips obstructed: no router violation left, routing and LVS checks passed, drc not run on it; an earlier routed top passed with no DRC violation on 1,250 of 6,250 windows | same runs; top `signoff run --only routing,lvs` (`runs/llc_slice_edge_strips.rst`), earlier top `--only drc,routing` (`runs/llc_slice_eco.rst`) |
 | no unknown control output after reset | none | none unknown, with the reset epoch given a power-up value | `make reset-sim` |
 | port traces after restructuring | identical to the first passing RTL in every cycle of every bench run | 9 of 11 runs differ, first in cycle 96 (`backpressure`, `stream`, `counters`), missed | `make rtl-traces` (`runs/rtl_traces.rst`) |
 
